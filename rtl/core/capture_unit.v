@@ -129,13 +129,13 @@ module capture_unit (
     reg  [12:0] filled;
     reg  [12:0] taken_post;
     reg  [8:0]  group;
-    reg  [11:0] trigger_address;
+    reg  [8:0]  trigger_group;
     reg  [12:0] trigger_index;
     reg  [2:0]  trigger_lane;
     reg  [3:0]  trigger_cause;
     reg  [15:0] trigger_slot;
     reg  [6:0]  trigger_phase;
-    reg  [11:0] last_address;
+    reg  [8:0]  last_group;
     reg  [15:0] last_slot;
     reg  [6:0]  last_phase;
     reg  [2:0]  last_lane;
@@ -143,8 +143,6 @@ module capture_unit (
     reg         cut;
     reg         late_trigger;
     reg  [7:0]  lane_started;
-    reg  [55:0] held_phase;
-    reg  [23:0] epoch;
 
     // -----------------------------------------------------------------------
     // Buffer and phase log
@@ -177,6 +175,10 @@ module capture_unit (
         if (log_enable)
             phase_log[log_address] <= log_phase;
 
+    // last phase and epoch of each lane, in LUT RAM
+    reg  [9:0]  lane_state [0:7];
+    wire [9:0]  lane_state_now = lane_state[paired_lane];
+
     // -----------------------------------------------------------------------
     // Capture control
     // -----------------------------------------------------------------------
@@ -192,8 +194,8 @@ module capture_unit (
     wire [12:0] pre_limit    = DEPTH - post_count;
     wire [12:0] pre_allowed  = pre_count < pre_limit ? pre_count : pre_limit;
     wire [12:0] window_count = trigger_index + taken_post;
-    wire [6:0]  held_now     = held_phase[7*lane_now +: 7];
-    wire [2:0]  epoch_held   = epoch[3*lane_now +: 3];
+    wire [6:0]  held_now     = lane_state_now[6:0];
+    wire [2:0]  epoch_held   = lane_state_now[9:7];
     wire        new_epoch    = !lane_started[lane_now] || paired_phase != held_now;
     wire [2:0]  epoch_now    = new_epoch ? epoch_held + 3'd1 : epoch_held;
     wire [12:0] stop_count   = filled + {12'd0, overfull && filled != DEPTH};
@@ -221,7 +223,7 @@ module capture_unit (
     function [12:0] limited;
         input [31:0] value;
         begin
-            limited = value > 32'd4096 ? DEPTH : value[12:0];
+            limited = |value[31:13] || (value[12] && |value[11:0]) ? DEPTH : value[12:0];
         end
     endfunction
 
@@ -250,18 +252,17 @@ module capture_unit (
         log_phase     <= paired_phase;
 
         if (takes) begin
-            aligned                     <= 1'b1;
-            group                       <= group_now;
-            lane_started[lane_now]      <= 1'b1;
-            held_phase[7*lane_now +: 7] <= paired_phase;
-            epoch[3*lane_now +: 3]      <= epoch_now;
+            aligned                <= 1'b1;
+            group                  <= group_now;
+            lane_started[lane_now] <= 1'b1;
+            lane_state[lane_now]   <= {epoch_now, paired_phase};
         end
 
         // pre-trigger fill and trigger
         if (takes && state == ARMED) begin
             if (triggers) begin
                 by_hand         <= 1'b0;
-                trigger_address <= address_now;
+                trigger_group   <= group_now;
                 trigger_index   <= filled;
                 trigger_lane    <= lane_now;
                 trigger_cause   <= {by_hand, 1'b0, lane_enabled && armed_enable[1] && paired_marker_loss,
@@ -285,7 +286,7 @@ module capture_unit (
         end
 
         if (takes) begin
-            last_address <= address_now;
+            last_group   <= group_now;
             last_slot    <= paired_slot;
             last_phase   <= paired_phase;
             last_lane    <= lane_now;
@@ -303,7 +304,7 @@ module capture_unit (
             lane_started <= 8'd0;
             if (stopped && armed_enable[2] && aligned) begin
                 state           <= DONE;
-                trigger_address <= last_address;
+                trigger_group   <= last_group;
                 trigger_index   <= stop_count - 13'd1;
                 trigger_lane    <= last_lane;
                 trigger_cause   <= 4'b0100;
@@ -424,9 +425,8 @@ module capture_unit (
 
     wire [12:0] index_now    = {1'b0, read_index} + {7'd0, access_addr[9:4]};
     wire        inside_now   = state == DONE && index_now < window_count;
-    wire [11:0] window_start = trigger_address - trigger_index[11:0];
-
-    // slot distance of the entry from the trigger entry, in whole groups
+    // entry distance from the start of the trigger entry's group, whose low
+    // three bits are the lane of the entry
     wire signed [13:0] lane_distance = $signed({11'd0, trigger_lane}) + $signed({1'b0, index_now})
                                        - $signed({1'b0, trigger_index});
     wire signed [13:0] slot_distance = lane_distance >>> 3;
@@ -454,9 +454,9 @@ module capture_unit (
         access_data  <= aux_wdata;
 
         read_enable  <= access_valid && !access_we && listed && is_entry && inside_now;
-        read_address <= window_start + index_now[11:0];
+        read_address <= {trigger_group + lane_distance[11:3], lane_distance[2:0]};
         fetch        <= access_valid && !rst;
-        fetch_lane   <= window_start[2:0] + index_now[2:0];
+        fetch_lane   <= lane_distance[2:0];
         fetch_slot   <= trigger_slot + {{2{slot_distance[13]}}, slot_distance};
         fetch_entry  <= is_entry && !access_we;
         fetch_listed <= listed;

@@ -219,7 +219,33 @@ module stats_counters (
     // -----------------------------------------------------------------------
     // Tallies
     // -----------------------------------------------------------------------
-    wire [1279:0] tallies;
+    integer i;
+    integer v;
+
+    // The scan and a read never take a tally in the same cycle, so both use
+    // one tally select. It is an AND-OR over a one-hot index, registered a
+    // cycle ahead from the next values of read_word_q and scan, which keeps
+    // it five LUT levels deep. scan_after holds the word after scan_next, so
+    // that no carry chain comes before the index decode.
+    reg  [7:0]   scan_after;
+    wire [7:0]   index_next = rst ? 8'd0
+                            : read_phase[0] ? (read_req ? read_word : read_word_q)
+                            : scan_go ? scan_after : scan;
+    reg  [255:0] tally_select;
+
+    always @(posedge clk)
+        if (rst)
+            scan_after <= 8'd1;
+        else if (scan_go)
+            scan_after <= scan_after[2:0] == 3'd4 ? {scan_after[7:3] + 5'd1, 3'd0} : scan_after + 8'd1;
+
+    // in a scan cycle the index is scan, so a tally also sees the scan reach
+    // it through tally_select
+    always @(posedge clk)
+        for (i = 0; i < 256; i = i + 1)
+            tally_select[i] <= index_next == i[7:0];
+
+    wire [2047:0] tallies;
 
     genvar c;
     generate
@@ -261,14 +287,14 @@ module stats_counters (
                 always @(posedge clk)
                     if (rst || clear[SIDE])
                         tally <= {WIDTH{1'b0}};
-                    else if (scan_go && scan == WORD)
+                    else if (scan_go && tally_select[c])
                         tally <= WIDTH'(add);
                     else
                         tally <= tally + WIDTH'(add);
 
-                assign tallies[5*c +: 5] = 5'(tally);
+                assign tallies[8*c +: 8] = 8'(tally);
             end else begin : g_unused
-                assign tallies[5*c +: 5] = 5'd0;
+                assign tallies[8*c +: 8] = 8'd0;
             end
         end
     endgenerate
@@ -276,7 +302,22 @@ module stats_counters (
     // -----------------------------------------------------------------------
     // Scan and read sequence
     // -----------------------------------------------------------------------
-    wire scan_clear = clear[scan[7]];
+    reg  [4:0] tally_now;
+    wire       scan_clear = clear[scan[7]];
+
+    always @* begin
+        tally_now = 5'd0;
+        for (v = 0; v < 256; v = v + 1)
+            tally_now = tally_now | (tallies[8*v +: 5] & {5{tally_select[v]}});
+    end
+
+    // The scan never writes back in the cycle that sums a read, so the two
+    // share one adder.
+    wire        sum_fresh = read_phase[3] ? read_stale : scan_fresh;
+    wire [4:0]  sum_added = read_phase[3] ? read_tally : scan_added;
+    wire [47:0] ram_sum   = (sum_fresh ? 48'd0 : ram_held) + {43'd0, sum_added};
+
+    assign ram_wdata = ram_sum;
 
     always @(posedge clk) begin
         read_valid <= 1'b0;
@@ -287,7 +328,7 @@ module stats_counters (
             scan        <= scan_next;
             taken_word  <= scan;
             taken_fresh <= stale(scan) || scan_clear;
-            taken_added <= scan_clear ? 5'd0 : tallies[5*scan +: 5];
+            taken_added <= scan_clear ? 5'd0 : tally_now;
         end
         ram_we     <= taken;
         ram_waddr  <= taken_word;
@@ -300,12 +341,12 @@ module stats_counters (
         if (read_req)
             read_word_q <= read_word;
         if (read_phase[1]) begin
-            read_tally <= tallies[5*read_word_q +: 5];
+            read_tally <= tally_now;
             read_stale <= stale(read_word_q);
         end
         if (read_phase[3]) begin
             read_valid <= 1'b1;
-            read_value <= (read_stale ? 48'd0 : ram_held) + {43'd0, read_tally};
+            read_value <= ram_sum;
         end
 
         for (w = 0; w < 2; w = w + 1)
@@ -325,7 +366,5 @@ module stats_counters (
             sweep_origin <= 16'd0;
         end
     end
-
-    assign ram_wdata = (scan_fresh ? 48'd0 : ram_held) + {43'd0, scan_added};
 
 endmodule

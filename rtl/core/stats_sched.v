@@ -218,8 +218,8 @@ module stats_sched (
 
         if (!busy && ready != 2'b00 && issue == 2'b00) begin
             sched_req   <= 1'b1;
-            sched_addr  <= {pick ? 4'h2 : 4'h1, write_reg[10*pick +: 10], 2'b00};
-            sched_wdata <= write_data[32*pick +: 32];
+            sched_addr  <= pick ? {4'h2, write_reg[19:10], 2'b00} : {4'h1, write_reg[9:0], 2'b00};
+            sched_wdata <= pick ? write_data[63:32] : write_data[31:0];
             owner       <= pick;
             last_owner  <= pick;
             busy        <= 1'b1;
@@ -332,17 +332,20 @@ module stats_sched (
     reg         kept_valid;
 
     reg  [31:0] live;
+    wire [7:0]  side_index     = side ? index[15:8] : index[7:0];
+    wire [8:0]  length_limited = |access_data[31:9] || (access_data[8] && |access_data[7:0])
+                                 ? 9'd256 : access_data[8:0];
 
     always @* begin
         case (register)
             R_CTRL:      live = {31'd0, running[side]};
-            R_STATUS:    live = {28'd0, flags[4*side +: 4]};
-            R_KEY:       live = {29'd0, key[3*side +: 3]};
-            R_LENGTH:    live = {23'd0, length[9*side +: 9]};
-            R_HEAD:      live = {23'd0, head[9*side +: 9]};
-            R_POSITION:  live = {markers[16*side +: 16], blocks[16*side +: 16]};
-            R_OVERRIDES: live = {16'd0, overrides[16*side +: 16]};
-            R_INDEX:     live = {24'd0, index[8*side +: 8]};
+            R_STATUS:    live = {28'd0, side ? flags[7:4] : flags[3:0]};
+            R_KEY:       live = {29'd0, side ? key[5:3] : key[2:0]};
+            R_LENGTH:    live = {23'd0, side ? length[17:9] : length[8:0]};
+            R_HEAD:      live = {23'd0, side ? head[17:9] : head[8:0]};
+            R_POSITION:  live = side ? {markers[31:16], blocks[31:16]} : {markers[15:0], blocks[15:0]};
+            R_OVERRIDES: live = {16'd0, side ? overrides[31:16] : overrides[15:0]};
+            R_INDEX:     live = {24'd0, side_index};
             default:     live = 32'd0;
         endcase
     end
@@ -372,7 +375,7 @@ module stats_sched (
             S_DECODE: begin
                 state      <= S_ANSWER;
                 answer     <= 32'd0;
-                host_entry <= {side, index[8*side +: 8]};
+                host_entry <= {side, side_index};
                 host_wdata <= access_data;
                 if (mapped && is_sched && !access_we) begin
                     answer <= live;
@@ -386,14 +389,21 @@ module stats_sched (
                             start[side] <= access_data[0];
                             stop[side]  <= access_data[1];
                         end
-                        R_KEY:    key[3*side +: 3]    <= access_data[2:0];
-                        R_LENGTH: length[9*side +: 9] <= access_data > 32'd256 ? 9'd256 : access_data[8:0];
-                        R_INDEX:  index[8*side +: 8]  <= access_data[7:0];
+                        R_KEY:
+                            if (side) key[5:3] <= access_data[2:0];
+                            else      key[2:0] <= access_data[2:0];
+                        R_LENGTH:
+                            if (side) length[17:9] <= length_limited;
+                            else      length[8:0]  <= length_limited;
+                        R_INDEX:
+                            if (side) index[15:8] <= access_data[7:0];
+                            else      index[7:0]  <= access_data[7:0];
                         R_AT:     host_we[0] <= 1'b1;
                         R_REG:    host_we[1] <= 1'b1;
                         R_DATA: begin
                             host_we[2]         <= 1'b1;
-                            index[8*side +: 8] <= index[8*side +: 8] + 8'd1;
+                            if (side) index[15:8] <= side_index + 8'd1;
+                            else      index[7:0]  <= side_index + 8'd1;
                         end
                         R_STATS:  stats_clear[side] <= access_data[0];
                         default: ;

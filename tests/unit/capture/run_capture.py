@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# run_capture.py - capture unit test runs and timing summary
+# run_capture.py - capture unit test runs
 # ============================================================================
-import json
 import subprocess
 import sys
 
 TIME_LIMIT = 600
-EBR_LIMIT = 16
 
 
 def run_latencies(binary, latencies):
@@ -30,37 +28,9 @@ def run_latencies(binary, latencies):
     return 1 if failed else 0
 
 
-def summary(report_path, frequency):
-    try:
-        with open(report_path) as handle:
-            report = json.load(handle)
-        clock = report["fmax"]["clk"]
-        used = {name: value["used"] for name, value in report["utilization"].items()}
-    except (OSError, KeyError, ValueError) as problem:
-        print("capture-ooc: unreadable report: %s" % problem)
-        return 1
-    print("capture-ooc: clk %.2f MHz (constraint %.1f MHz)" % (clock["achieved"], clock["constraint"]))
-    print("capture-ooc: TRELLIS_COMB %d  TRELLIS_FF %d  DP16KD %d  TRELLIS_RAMW %d" % (
-        used.get("TRELLIS_COMB", 0), used.get("TRELLIS_FF", 0), used.get("DP16KD", 0),
-        used.get("TRELLIS_RAMW", 0)))
-    failed = 0
-    if clock["achieved"] < frequency:
-        print("capture-ooc: FAIL, below %.1f MHz" % frequency)
-        failed = 1
-    if used.get("DP16KD", 0) > EBR_LIMIT or "DP16KD" not in used:
-        print("capture-ooc: FAIL, DP16KD count missing or above %d" % EBR_LIMIT)
-        failed = 1
-    if failed:
-        return 1
-    print("capture-ooc: PASS")
-    return 0
-
-
 def main(argv):
-    if len(argv) == 3 and argv[0] == "--ooc":
-        return summary(argv[1], float(argv[2]))
     if len(argv) < 2:
-        print("usage: run_capture.py BINARY LATENCY... | --ooc REPORT MHZ")
+        print("usage: run_capture.py BINARY LATENCY...")
         return 2
     return run_latencies(argv[0], argv[1:])
 

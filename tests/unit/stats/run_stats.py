@@ -26,8 +26,8 @@ TIME_LIMIT = 300
 # name, file, old text, new text
 MUTATIONS = [
     ("tally-dropped", "rtl/core/stats_counters.v",
-     "assign ram_wdata = (scan_fresh ? 48'd0 : ram_held) + {43'd0, scan_added};",
-     "assign ram_wdata = (scan_fresh ? 48'd0 : ram_held);"),
+     "wire [4:0]  sum_added = read_phase[3] ? read_tally : scan_added;",
+     "wire [4:0]  sum_added = read_phase[3] ? read_tally : 5'd0;"),
     ("descrambler-tap", "rtl/core/stats_counters.v",
      "descramble[n] = line[58 + n] ^ line[19 + n] ^ line[n];",
      "descramble[n] = line[58 + n] ^ line[20 + n] ^ line[n];"),
