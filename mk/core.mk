@@ -16,7 +16,7 @@ CORE_TESTS := tb_marker_in tb_marker_out tb_xbar_ctrl tb_core_regs tb_core_direc
 # core-synth repeats what the image synthesis checks, so it runs on demand
 CHECKS += core-lint core-unit core-mutants
 
-.PHONY: core-lint core-synth core-unit core-mutants
+.PHONY: core-lint core-synth core-unit core-mutants core-regs-ooc
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -61,3 +61,26 @@ core-unit:
 core-mutants:
 	@mkdir -p $(CORE)/mutants
 	$(PYTHON) tests/unit/core/run_unit.py --mutants $(CORE)/mutants
+
+# ----------------------------------------------------------------------------
+# Out-of-context place and route of the register map, seeds side by side
+# ----------------------------------------------------------------------------
+REGS_FREQ  ?= 133
+REGS_SEEDS ?= 1 2 3
+
+core-regs-ooc:
+	@mkdir -p $(CORE)/regs_ooc
+	TMPDIR=/tmp yosys -q -l $(CORE)/regs_ooc/yosys.log \
+	    -p "read_verilog -sv -Irtl/common rtl/core/core_regs.v" \
+	    -p "synth_ecp5 -nowidelut -top core_regs -json $(CORE)/regs_ooc/core_regs.json" \
+	    -p "tee -q -o $(CORE)/regs_ooc/core_regs.stat stat"
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(CORE)/regs_ooc/core_regs.stat
+	rm -f $(CORE)/regs_ooc/seed_*.log $(CORE)/regs_ooc/seed_*.json
+	for seed in $(REGS_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	        --json $(CORE)/regs_ooc/core_regs.json --freq $(REGS_FREQ) --seed $$seed \
+	        --report $(CORE)/regs_ooc/seed_$$seed.json \
+	        --log $(CORE)/regs_ooc/seed_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) flow/ooc/ooc_summary.py --freq $(REGS_FREQ) \
+	    $(foreach seed,$(REGS_SEEDS),$(CORE)/regs_ooc/seed_$(seed))

@@ -103,7 +103,7 @@ module core_regs (
 
     reg  [31:0] file [0:511];
     wire [8:0]  file_raddr;
-    reg  [8:0]  file_word;
+    reg  [5:0]  file_word;       // {direction, word kind, word slot} of file_rdata
     reg  [31:0] file_rdata;
     wire        file_we;
     wire [8:0]  file_waddr;
@@ -113,7 +113,7 @@ module core_regs (
         if (file_we)
             file[file_waddr] <= file_wdata;
         file_rdata <= file[file_raddr];
-        file_word  <= file_raddr;
+        file_word  <= {file_raddr[8:6], file_raddr[2:0]};
     end
 
     wire [1:0] held = {rst || direction_rst[1], rst || direction_rst[0]};
@@ -132,6 +132,10 @@ module core_regs (
     reg [15:0]  ramp_pending_q;
     reg [15:0]  ramp_running_q;
     reg [15:0]  damage_pending_q;
+    reg [15:0]  lane_block_q;
+    reg [15:0]  lane_marker_q;
+
+    reg [15:0]  lane_select;     // one-hot lane of an input or output lane register
 
     integer d;
 
@@ -140,28 +144,41 @@ module core_regs (
         src_q            <= lane_src;
         block_locked_q   <= block_locked;
         marker_locked_q  <= marker_locked;
-        phase_q          <= lane_phase;
-        delay_q          <= out_delay;
-        offset_q         <= out_offset;
-        step_pending_q   <= step_pending;
-        ramp_pending_q   <= ramp_pending;
-        ramp_running_q   <= ramp_running;
-        damage_pending_q <= damage_pending;
         for (d = 0; d < 2; d = d + 1)
             if (held[d]) begin
                 xbar_status_q[11*d +: 11]  <= 11'd0;
                 src_q[24*d +: 24]          <= 24'o76543210;
                 block_locked_q[8*d +: 8]   <= 8'd0;
                 marker_locked_q[8*d +: 8]  <= 8'd0;
-                phase_q[56*d +: 56]        <= 56'd0;
-                delay_q[128*d +: 128]      <= 128'd0;
-                offset_q[160*d +: 160]     <= 160'd0;
-                step_pending_q[8*d +: 8]   <= 8'd0;
-                ramp_pending_q[8*d +: 8]   <= 8'd0;
-                ramp_running_q[8*d +: 8]   <= 8'd0;
-                damage_pending_q[8*d +: 8] <= 8'd0;
             end
     end
+
+    // Lane status is taken only for the lane of the access and reads zero on
+    // the other lanes. The synchronous reset does the gating, so the read
+    // side is a plain OR of the lanes.
+    always @(posedge clk)
+        for (d = 0; d < 16; d = d + 1)
+            if (held[d / 8] || !lane_select[d]) begin
+                phase_q[7*d +: 7]     <= 7'd0;
+                delay_q[16*d +: 16]   <= 16'd0;
+                offset_q[20*d +: 20]  <= 20'd0;
+                step_pending_q[d]     <= 1'b0;
+                ramp_pending_q[d]     <= 1'b0;
+                ramp_running_q[d]     <= 1'b0;
+                damage_pending_q[d]   <= 1'b0;
+                lane_block_q[d]       <= 1'b0;
+                lane_marker_q[d]      <= 1'b0;
+            end else begin
+                phase_q[7*d +: 7]     <= lane_phase[7*d +: 7];
+                delay_q[16*d +: 16]   <= out_delay[16*d +: 16];
+                offset_q[20*d +: 20]  <= out_offset[20*d +: 20];
+                step_pending_q[d]     <= step_pending[d];
+                ramp_pending_q[d]     <= ramp_pending[d];
+                ramp_running_q[d]     <= ramp_running[d];
+                damage_pending_q[d]   <= damage_pending[d];
+                lane_block_q[d]       <= block_locked[d];
+                lane_marker_q[d]      <= marker_locked[d];
+            end
 
     // -----------------------------------------------------------------------
     // Counter scan
@@ -173,26 +190,56 @@ module core_regs (
     reg [127:0] tally_in;        // marker, BIP error, loss at bits 8(8d+j) + t
     reg [79:0]  tally_fill;      // 5 bits per output lane
     reg [31:0]  tally_started;   // 2 bits per output lane
-    reg [127:0] syndrome;        // last S_in per input lane
+    reg [7:0]   syndrome_ab [0:7];   // last S_in per input lane, LUT RAM
+    reg [7:0]   syndrome_ba [0:7];
+    reg [15:0]  syndrome_valid;      // written since the direction left reset
 
     reg  [6:0]  scan;            // {direction, lane, counter}
     reg  [1:0]  sweeping;        // first pass after a direction left reset
     reg  [13:0] sweep_origin;
     reg  [1:0]  held_q;
 
-    wire [3:0]  scan_lane = scan[6:3];
+    localparam [2:0] S_IDLE   = 3'd0;
+    localparam [2:0] S_WAIT   = 3'd1;
+    localparam [2:0] S_READ   = 3'd2;
+    localparam [2:0] S_DATA   = 3'd3;
+    localparam [2:0] S_ARM    = 3'd4;
+    localparam [2:0] S_ANSWER = 3'd5;
+    localparam [2:0] S_AUX    = 3'd6;
+
+    reg  [2:0]  state;
+    reg         direction;
+    reg  [7:0]  index;
+
     wire [2:0]  scan_kind = scan[2:0];
-    reg  [4:0]  scan_amount;
+
+    // scan position as one-hot lane and counter, stepped with the scan
+    reg  [15:0] scan_lane_hot;
+    reg  [7:0]  scan_kind_hot;
+
+    // The scan and a counter read share one tally mux, because the scan
+    // only runs while the sequencer is idle.
+    reg  [4:0]  tally_kind;      // one-hot counter of the access
+    reg         reading;         // in S_DATA, where a read takes the tally
+    wire [15:0] tally_lane = reading ? lane_select : scan_lane_hot;
+    wire [4:0]  tally_pick = reading ? tally_kind : scan_kind_hot[4:0];
+    reg  [4:0]  tally_amount;
+    integer     t;
 
     always @* begin
-        case (scan_kind)
-            T_MARKERS_IN:  scan_amount = {4'd0, tally_in[8*scan_lane + 0]};
-            T_BIP_ERRORS:  scan_amount = {4'd0, tally_in[8*scan_lane + 1]};
-            T_LOCK_LOSSES: scan_amount = {4'd0, tally_in[8*scan_lane + 2]};
-            T_FILL_WORDS:  scan_amount = tally_fill[5*scan_lane +: 5];
-            default:       scan_amount = {3'd0, tally_started[2*scan_lane +: 2]};
-        endcase
+        tally_amount = 5'd0;
+        for (t = 0; t < 16; t = t + 1)
+            if (tally_lane[t])
+                tally_amount = tally_amount
+                             | {4'd0, tally_pick[T_MARKERS_IN]  & tally_in[8*t + 0]}
+                             | {4'd0, tally_pick[T_BIP_ERRORS]  & tally_in[8*t + 1]}
+                             | {4'd0, tally_pick[T_LOCK_LOSSES] & tally_in[8*t + 2]}
+                             | (tally_pick[T_FILL_WORDS] ? tally_fill[5*t +: 5] : 5'd0)
+                             | (tally_pick[T_MARKERS_OUT] ? {3'd0, tally_started[2*t +: 2]} : 5'd0);
     end
+
+    wire [4:0]  scan_amount = tally_amount;
+    wire [4:0]  read_tally  = tally_amount;
 
     // a counter has been swept when the scan passed it since the origin
     function swept;
@@ -207,15 +254,6 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Access decode
     // -----------------------------------------------------------------------
-    localparam [2:0] S_IDLE   = 3'd0;
-    localparam [2:0] S_WAIT   = 3'd1;
-    localparam [2:0] S_READ   = 3'd2;
-    localparam [2:0] S_DATA   = 3'd3;
-    localparam [2:0] S_ARM    = 3'd4;
-    localparam [2:0] S_ANSWER = 3'd5;
-    localparam [2:0] S_AUX    = 3'd6;
-
-    reg  [2:0]  state;
     reg         access_we;
     reg  [15:0] access_addr;
     reg  [31:0] access_data;
@@ -226,7 +264,6 @@ module core_regs (
     reg         host_pending;
     reg  [1:0]  pending_held;
     reg  [1:0]  sched_held;
-    reg  [1:0]  access_held;
     reg         host_we;
     reg  [15:0] host_addr;
     reg  [31:0] host_data;
@@ -237,21 +274,46 @@ module core_regs (
     reg  [15:0] sched_addr_q;
     reg  [31:0] sched_data_q;
 
-    wire [3:0] window_id  = access_addr[15:12];
-    wire       direction  = window_id == 4'd2;
+    // The address is decoded as the access starts and the results are
+    // registered with it, so the writes of the next cycle see only flags.
+    wire        starting    = state == S_IDLE && (host_now || sched_pending);
+    wire [15:0] start_addr  = req ? addr : host_pending ? host_addr : sched_addr_q;
+    wire        start_we    = req ? we : host_pending ? host_we : 1'b1;
+    wire [1:0]  start_held  = req ? held : host_pending ? pending_held | held : sched_held | held;
+
+    wire [3:0]  start_window = start_addr[15:12];
+    wire        start_dir    = start_window == 4'd2;
+    wire        start_global = start_addr[11:4] == 8'h00;
+    wire        start_input  = start_addr[11:8] == 4'h1 && start_addr[4] == 1'b0;
+    wire        start_output = start_addr[11:9] == 3'd2 && start_addr[5:2] < 4'd14;
+    wire        start_mapped = (start_window == 4'd1 || start_window == 4'd2) && start_addr[1:0] == 2'd0
+                            && (start_global || start_input || start_output);
+    wire [3:0]  start_lane   = {start_dir, start_input ? start_addr[7:5] : start_addr[8:6]};
+    wire        start_write  = starting && !rst && start_we && start_mapped && !start_held[start_dir];
+
     wire [2:0] out_lane   = access_addr[8:6];
-    wire [2:0] in_lane    = access_addr[7:5];
-    wire       is_global  = access_addr[11:4] == 8'h00;
-    wire       is_input   = access_addr[11:8] == 4'h1 && access_addr[4] == 1'b0;
-    wire       is_output  = access_addr[11:9] == 3'd2 && access_addr[5:2] < 4'd14;
-    wire       mapped     = (window_id == 4'd1 || window_id == 4'd2) && access_addr[1:0] == 2'd0
-                         && (is_global || is_input || is_output);
     wire [1:0] global_reg = access_addr[3:2];
     wire [1:0] input_reg  = access_addr[3:2];
     wire [3:0] output_reg = access_addr[5:2];
-    wire [3:0] lane_index = {direction, is_input ? in_lane : out_lane};
-    wire       writable   = access_we && mapped && !held[direction] && !access_held[direction];
-    wire       aux_hit    = !access_sched && (window_id == 4'd3 || window_id == 4'd4);
+
+    reg         is_global;
+    reg         is_input;
+    reg         is_output;
+    reg         mapped;
+    reg         aux_hit;
+    reg         write_pulse;     // high in S_WAIT of a write that was not held at the start
+    reg         kind_flags;      // output lane register of the access, by kind
+    reg         kind_change;
+    reg         kind_rewrite;
+    reg         kind_mask;
+    reg         kind_damage;
+
+    // lane write enables, one LUT from the registered decode
+    wire [15:0] lane_write   = write_pulse ? lane_select : 16'd0;
+    wire [15:0] flags_write  = kind_flags ? lane_write : 16'd0;
+    wire [15:0] change_write = kind_change ? lane_write : 16'd0;
+
+    wire        writable = write_pulse && !held[direction];
 
     // Register block of an address: global registers of a direction, or one
     // input or output lane. A scheduler write loses to a host write applied
@@ -292,46 +354,87 @@ module core_regs (
     localparam [3:0] O_MARKERS     = 4'd13;
 
     // word of the register in the file and the kind of value it holds
-    reg  [7:0] index;
-    reg        in_file;
-    reg        is_counter;
+    wire [1:0] start_input_reg  = start_addr[3:2];
+    wire [3:0] start_output_reg = start_addr[5:2];
+    wire [2:0] start_out_lane   = start_addr[8:6];
+    reg  [7:0] start_index;
+    reg        start_in_file;
+    reg        start_counter;
 
     always @* begin
-        index      = 8'h00;
-        in_file    = 1'b0;
-        is_counter = 1'b0;
-        if (is_global) begin
-            in_file = global_reg == G_NEXT;
-        end else if (is_input) begin
-            index      = {2'b10, in_lane, input_reg == I_STATUS ? T_MARKERS_IN : {1'b0, input_reg}};
-            in_file    = input_reg != I_SYNDROME;
-            is_counter = in_file;
-        end else if (output_reg == O_FILL_WORDS || output_reg == O_MARKERS) begin
-            index      = {2'b10, out_lane, output_reg == O_FILL_WORDS ? T_FILL_WORDS : T_MARKERS_OUT};
-            in_file    = 1'b1;
-            is_counter = 1'b1;
-        end else if (output_reg >= 4'd2 && output_reg <= O_DAMAGE_CTRL && output_reg != O_CHANGE_CTRL) begin
-            index   = {2'b01, out_lane, output_reg < O_CHANGE_CTRL ? output_reg[2:0] - 3'd2
-                                                                   : output_reg[2:0] - 3'd3};
-            in_file = 1'b1;
+        start_index   = 8'h00;
+        start_in_file = 1'b0;
+        start_counter = 1'b0;
+        if (start_global) begin
+            start_in_file = start_addr[3:2] == G_NEXT;
+        end else if (start_input) begin
+            start_index   = {2'b10, start_addr[7:5], start_input_reg == I_STATUS ? T_MARKERS_IN
+                                                                              : {1'b0, start_input_reg}};
+            start_in_file = start_input_reg != I_SYNDROME;
+            start_counter = start_in_file;
+        end else if (start_output_reg == O_FILL_WORDS || start_output_reg == O_MARKERS) begin
+            start_index   = {2'b10, start_out_lane, start_output_reg == O_FILL_WORDS ? T_FILL_WORDS
+                                                                                     : T_MARKERS_OUT};
+            start_in_file = 1'b1;
+            start_counter = 1'b1;
+        end else if (start_output_reg >= 4'd2 && start_output_reg <= O_DAMAGE_CTRL
+                     && start_output_reg != O_CHANGE_CTRL) begin
+            start_index   = {2'b01, start_out_lane,
+                             start_output_reg < O_CHANGE_CTRL ? start_output_reg[2:0] - 3'd2
+                                                              : start_output_reg[2:0] - 3'd3};
+            start_in_file = 1'b1;
         end
     end
 
     // bits a register keeps
-    reg [31:0] width_mask;
+    reg [31:0] start_width;
 
     always @*
-        case (output_reg)
-            4'd2, 4'd4, 4'd5: width_mask = 32'h0000_FFFF;
-            4'd3, 4'd6:       width_mask = 32'h007F_FFFF;
-            O_REWRITE:        width_mask = 32'h0000_01FF;
-            O_DAMAGE_CTRL:    width_mask = 32'h0000_0203;
-            default:          width_mask = is_global ? 32'h7777_7777 : 32'hFFFF_FFFF;
+        case (start_output_reg)
+            4'd2, 4'd4, 4'd5: start_width = 32'h0000_FFFF;
+            4'd3, 4'd6:       start_width = 32'h007F_FFFF;
+            O_REWRITE:        start_width = 32'h0000_01FF;
+            O_DAMAGE_CTRL:    start_width = 32'h0000_0203;
+            default:          start_width = start_global ? 32'h7777_7777 : 32'hFFFF_FFFF;
         endcase
 
     // counters a write clears; IN_STATUS and OUT_MARKERS are read-only
-    wire clears     = (is_input && (input_reg == 2'd1 || input_reg == 2'd2))
-                   || (is_output && output_reg == O_FILL_WORDS);
+    wire start_clears = (start_input && (start_input_reg == 2'd1 || start_input_reg == 2'd2))
+                     || (start_output && start_output_reg == O_FILL_WORDS);
+
+    reg        in_file;
+    reg        is_counter;
+    reg [31:0] width_mask;
+    reg        clears;
+    reg [7:0]  clear_kind;       // one-hot counter a write clears
+    reg [7:0]  config_kind;      // one-hot configuration word of a lane
+
+    always @(posedge clk) begin
+        write_pulse  <= start_write;
+        if (starting) begin
+            kind_flags   <= start_output && start_output_reg == O_FLAGS;
+            kind_change  <= start_output && start_output_reg == O_CHANGE_CTRL;
+            kind_rewrite <= start_output && start_output_reg == O_REWRITE;
+            kind_mask    <= start_output && start_output_reg == O_DAMAGE_MASK;
+            kind_damage  <= start_output && start_output_reg == O_DAMAGE_CTRL;
+            tally_kind   <= start_counter ? 5'd1 << start_index[2:0] : 5'd0;
+            clear_kind   <= start_clears ? 8'd1 << start_index[2:0] : 8'd0;
+            config_kind  <= start_in_file && !start_counter && start_index[7:6] == 2'b01
+                            ? 8'd1 << start_index[2:0] : 8'd0;
+            direction    <= start_dir;
+            lane_select  <= start_input || start_output ? 16'd1 << start_lane : 16'd0;
+            is_global    <= start_global;
+            is_input     <= start_input;
+            is_output    <= start_output;
+            mapped       <= start_mapped;
+            aux_hit      <= !host_now ? 1'b0 : start_window == 4'd3 || start_window == 4'd4;
+            index        <= start_index;
+            in_file      <= start_in_file;
+            is_counter   <= start_counter;
+            width_mask   <= start_width;
+            clears       <= start_clears;
+        end
+    end
 
     wire arm_map    = is_global && global_reg == G_CTRL && access_data[0];
     wire arm_change = is_output && output_reg == O_CHANGE_CTRL && access_data[1:0] != 2'd0;
@@ -340,55 +443,82 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Value of the word on the RAM output
     // -----------------------------------------------------------------------
-    reg [63:0] config_written [0:1];
+    // Written marks of the configuration words, one byte per output lane in
+    // LUT RAM. A configuration word is only read for the lane of the access,
+    // so the RAM is read and written at that lane. A lane's byte counts only
+    // after its first write since the direction left reset.
+    reg [7:0]  written_ram [0:15];
+    reg [15:0] written_valid;
     reg [1:0]  next_written;
 
-    wire        word_direction = file_word[8];
-    wire [7:0]  word_index     = file_word[7:0];
+    // Only a host read looks at a counter's swept state, and the scan stands
+    // still from S_WAIT to S_DATA, so the comparison is made in S_WAIT. A
+    // direction leaving reset at that edge moves the origin to the scan
+    // position, where nothing is swept yet.
+    reg        counter_swept;
+
+    always @(posedge clk)
+        if (state == S_WAIT)
+            counter_swept <= !(held_q[direction] && !held[direction])
+                          && swept({direction, index[5:0]}, scan, sweep_origin[7*direction +: 7]);
+
+    wire [3:0] written_lane = {direction, out_lane};
+    wire [7:0] written_now  = |(written_valid & lane_select) ? written_ram[written_lane] : 8'd0;
+
+    always @(posedge clk)
+        if (writable && config_kind != 8'd0)
+            written_ram[written_lane] <= written_now | config_kind;
+
+    wire        word_direction = file_word[5];
+    wire [1:0]  word_kind      = file_word[4:3];
+    wire [2:0]  word_slot      = file_word[2:0];
     reg         word_written;
     reg  [31:0] word_reset;
 
     always @* begin
         word_written = 1'b0;
         word_reset   = 32'd0;
-        if (word_index[7:6] == 2'b00) begin
+        if (word_kind == 2'b00) begin
             word_written = next_written[word_direction];
             word_reset   = 32'h7654_3210;
-        end else if (word_index[7:6] == 2'b01) begin
-            word_written = config_written[word_direction][word_index[5:0]];
-            if (word_index[2:0] == C_STEP_POS || word_index[2:0] == C_RAMP_POS)
+        end else if (word_kind == 2'b01) begin
+            word_written = written_now[word_slot];
+            if (word_slot == C_STEP_POS || word_slot == C_RAMP_POS)
                 word_reset = 32'd132;
-            else if (word_index[2:0] == C_RAMP_INTERVAL)
+            else if (word_slot == C_RAMP_INTERVAL)
                 word_reset = 32'd66;
         end else begin
             word_written = !held[word_direction]
                         && (!sweeping[word_direction]
-                            || swept({word_direction, word_index[5:0]}, scan, sweep_origin[7*word_direction +: 7]));
+                            || counter_swept);
         end
     end
 
     wire [31:0] word_value = word_written ? file_rdata : word_reset;
 
-    reg [4:0] read_tally;
+    // The RAM word, its tally and the live word are placed and masked in
+    // S_DATA and added in S_ANSWER, which keeps the decode and the carry
+    // chain in separate cycles. S_WAIT clears them for the accesses that
+    // skip S_DATA.
+    reg  [31:0] answer_word;
+    reg  [4:0]  answer_tally;
+    reg  [31:0] answer_live;
+    wire [31:0] answer      = (answer_word + (status_word ? {11'd0, answer_tally, 16'd0}
+                                                          : {27'd0, answer_tally})) | answer_live;
+    wire        status_word = is_input && input_reg == I_STATUS;
+    wire        damage_word = is_output && output_reg == O_DAMAGE_CTRL;
 
-    always @* begin
-        case (index[2:0])
-            T_MARKERS_IN:  read_tally = {4'd0, tally_in[8*lane_index + 0]};
-            T_BIP_ERRORS:  read_tally = {4'd0, tally_in[8*lane_index + 1]};
-            T_LOCK_LOSSES: read_tally = {4'd0, tally_in[8*lane_index + 2]};
-            T_FILL_WORDS:  read_tally = tally_fill[5*lane_index +: 5];
-            default:       read_tally = {3'd0, tally_started[2*lane_index +: 2]};
-        endcase
-    end
+    // first position a step or ramp may not name, 66 * P_M
+    wire [22:0] position_end = {1'b0, marker_period, 6'd0} + {6'd0, marker_period, 1'b0};
 
-    // The RAM word and its tally are registered in S_DATA and added in
-    // S_ANSWER, which keeps the decode and the carry chain in separate cycles.
-    reg  [31:0] word_value_q;
-    reg  [4:0]  read_tally_q;
-    wire [31:0] counter_value = word_value_q + {27'd0, read_tally_q};
-
-    // last position a step or ramp may name, 66 * P_M - 1
-    wire [22:0] position_limit = {1'b0, marker_period, 6'd0} + {6'd0, marker_period, 1'b0} - 23'd1;
+    // tally increment in plain logic, which packs smaller than a carry chain
+    function [4:0] increment;
+        input [4:0] value;
+        begin
+            increment = {value[4] ^ (&value[3:0]), value[3] ^ (&value[2:0]),
+                         value[2] ^ (&value[1:0]), value[1] ^ value[0], !value[0]};
+        end
+    endfunction
 
     // -----------------------------------------------------------------------
     // Live words of the addressed lane
@@ -397,7 +527,6 @@ module core_regs (
     reg [15:0] refused_sticky;
     reg [15:0] done_sticky;
     reg [31:0] live;
-    reg [31:0] live_q;
 
     wire [31:0] map_word [0:1];
 
@@ -409,6 +538,34 @@ module core_regs (
         end
     endgenerate
 
+    // lane values of the access: status is zero on the other lanes, own
+    // state is picked with the one-hot lane
+    reg [15:0] pick_delay;
+    reg [19:0] pick_offset;
+    reg [6:0]  pick_phase;
+    wire [7:0] syndrome_word  = direction ? syndrome_ba[access_addr[7:5]] : syndrome_ab[access_addr[7:5]];
+    wire [7:0] pick_syndrome  = |(syndrome_valid & lane_select) ? syndrome_word : 8'd0;
+    reg [12:0] pick_bits;        // flags, sticky bits, pending bits and locks
+    integer    p;
+
+    always @* begin
+        pick_delay    = 16'd0;
+        pick_offset   = 20'd0;
+        pick_phase    = 7'd0;
+        pick_bits     = 13'd0;
+        for (p = 0; p < 16; p = p + 1) begin
+            pick_delay  = pick_delay  | delay_q[16*p +: 16];
+            pick_offset = pick_offset | offset_q[20*p +: 20];
+            pick_phase  = pick_phase  | phase_q[7*p +: 7];
+            pick_bits   = pick_bits   | {5'd0, ramp_running_q[p], ramp_pending_q[p], step_pending_q[p],
+                                         damage_pending_q[p], lane_marker_q[p], lane_block_q[p], 2'd0};
+            if (lane_select[p]) begin
+                pick_bits     = pick_bits | {out_flags[3*p +: 3], done_sticky[p], refused_sticky[p],
+                                             8'd0};
+            end
+        end
+    end
+
     always @* begin
         live = 32'd0;
         if (is_global) begin
@@ -419,19 +576,16 @@ module core_regs (
             endcase
         end else if (is_input) begin
             if (input_reg == I_STATUS)
-                live = {16'd0, 1'b0, phase_q[7*lane_index +: 7], 6'd0,
-                        marker_locked_q[lane_index], block_locked_q[lane_index]};
+                live = {16'd0, 1'b0, pick_phase, 6'd0, pick_bits[3], pick_bits[2]};
             else
-                live = {24'd0, syndrome[8*lane_index +: 8]};
+                live = {24'd0, pick_syndrome};
         end else begin
             case (output_reg)
-                O_DELAY:       live = {16'd0, delay_q[16*lane_index +: 16]};
-                O_OFFSET:      live = {{12{offset_q[20*lane_index + 19]}}, offset_q[20*lane_index +: 20]};
-                O_CHANGE_CTRL: live = {27'd0, done_sticky[lane_index], refused_sticky[lane_index],
-                                       ramp_running_q[lane_index], ramp_pending_q[lane_index],
-                                       step_pending_q[lane_index]};
-                O_DAMAGE_CTRL: live = {23'd0, damage_pending_q[lane_index], 8'd0};
-                default:       live = {29'd0, out_flags[3*lane_index +: 3]};
+                O_DELAY:       live = {16'd0, pick_delay};
+                O_OFFSET:      live = {{12{pick_offset[19]}}, pick_offset};
+                O_CHANGE_CTRL: live = {27'd0, pick_bits[9:5]};
+                O_DAMAGE_CTRL: live = {23'd0, pick_bits[4], 8'd0};
+                default:       live = {29'd0, pick_bits[12:10]};
             endcase
         end
     end
@@ -450,9 +604,11 @@ module core_regs (
     reg  [4:0]  scan_added;
     wire        scan_go   = state == S_IDLE && !host_now && !sched_pending && !rst;
     wire        scan_take = scan_go && scan_kind <= T_MARKERS_OUT;
-    wire        step_late = arm_value[1][22:0] > position_limit;
+    wire        step_late = arm_value[1][22:0] >= position_end;
+    wire        ramp_late = arm_value[4][22:0] >= position_end;
+    wire        aux_done  = state == S_AUX && (aux_ack || aux_wait == 4'd8);
     integer     side;
-    wire        ramp_late = arm_value[4][22:0] > position_limit;
+    integer     lane;
     wire [8:0]  arm_base  = arm_change ? {direction, 2'b01, out_lane, 3'd0} : {direction, index};
 
     // one read and one write port; the scan writes only in the cycle after
@@ -463,12 +619,16 @@ module core_regs (
                       : {direction, index};
     assign file_we    = scan_write || (state == S_WAIT && writable && in_file && (clears || !is_counter));
     assign file_waddr = scan_write ? scan_word : {direction, index};
-    assign file_wdata = scan_write ? (scan_fresh ? 32'd0 : file_rdata) + {27'd0, scan_added}
+    // The block RAM output goes straight into the carry chain. A fresh
+    // counter takes the tally alone, selected after the chain.
+    wire [31:0] scan_sum  = file_rdata + {27'd0, scan_added};
+    assign file_wdata = scan_write ? (scan_fresh ? {27'd0, scan_added} : scan_sum)
                       : is_counter ? 32'd0 : access_data & width_mask;
 
     always @(posedge clk) begin
         ack          <= 1'b0;
         aux_req      <= 1'b0;
+        reading      <= 1'b0;
         sched_done   <= 1'b0;
         sched_lost   <= 1'b0;
         xbar_arm     <= 2'd0;
@@ -477,13 +637,15 @@ module core_regs (
         arm_ramp     <= 16'd0;
         change_abort <= 16'd0;
         damage_arm   <= 16'd0;
-        live_q       <= live;
         held_q       <= held;
 
         // scan: read one counter, write it back with its tally
         scan_write <= scan_take && !held[scan[6]];
         if (scan_go) begin
-            scan       <= scan + 7'd1;
+            scan          <= scan + 7'd1;
+            scan_kind_hot <= {scan_kind_hot[6:0], scan_kind_hot[7]};
+            if (scan_kind_hot[7])
+                scan_lane_hot <= {scan_lane_hot[14:0], scan_lane_hot[15]};
             scan_word  <= {scan[6], 2'b10, scan[5:0]};
             scan_added <= scan_amount;
             scan_fresh <= sweeping[scan[6]] || held_q[scan[6]];
@@ -497,6 +659,15 @@ module core_regs (
             end else if (scan_go && scan + 7'd1 == sweep_origin[7*side +: 7]) begin
                 sweeping[side] <= 1'b0;
             end
+        end
+
+        // abort and one-shot pulses of a write, unless its direction has
+        // entered reset since the access started
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            if (change_write[lane] && access_data[1:0] == 2'd0 && !held[lane / 8])
+                change_abort[lane] <= access_data[2];
+            if (lane_write[lane] && kind_damage && !held[lane / 8])
+                damage_arm[lane] <= access_data[8];
         end
 
         // host requests and scheduler writes waiting for the sequencer
@@ -528,7 +699,6 @@ module core_regs (
                     access_addr  <= req ? addr : host_addr;
                     access_data  <= req ? wdata : host_data;
                     access_sched <= 1'b0;
-                    access_held  <= req ? held : pending_held | held;
                     host_pending <= 1'b0;
                 end else if (sched_pending) begin
                     state         <= S_WAIT;
@@ -536,24 +706,24 @@ module core_regs (
                     access_addr   <= sched_addr_q;
                     access_data   <= sched_data_q;
                     access_sched  <= 1'b1;
-                    access_held   <= sched_held | held;
                     sched_pending <= sched_req;
                 end
 
             S_WAIT: begin
                 state <= aux_hit ? S_AUX : !mapped ? S_ANSWER : arming ? S_READ : S_DATA;
+                reading <= !aux_hit && mapped && !arming;
                 reads <= 3'd0;
                 aux_req   <= aux_hit;
                 aux_we    <= access_we;
                 aux_addr  <= access_addr;
                 aux_wdata <= access_data;
                 aux_wait  <= 4'd0;
-                if (writable && is_global && global_reg == G_CTRL)
-                    xbar_clear[3*direction +: 3] <= access_data[3:1];
-                if (writable && is_output && output_reg == O_CHANGE_CTRL && !arm_change)
-                    change_abort[lane_index] <= access_data[2];
-                if (writable && is_output && output_reg == O_DAMAGE_CTRL)
-                    damage_arm[lane_index] <= access_data[8];
+                answer_word  <= 32'd0;
+                answer_tally <= 5'd0;
+                answer_live  <= 32'd0;
+                for (side = 0; side < 2; side = side + 1)
+                    if (writable && is_global && global_reg == G_CTRL && direction == side[0])
+                        xbar_clear[3*side +: 3] <= access_data[3:1];
             end
 
             S_READ: begin
@@ -565,25 +735,44 @@ module core_regs (
 
             S_ARM: begin
                 state <= S_ANSWER;
+                // one enable per direction keeps the hand-over free of muxes
+                for (side = 0; side < 2; side = side + 1)
+                    if (direction == side[0]) begin
+                        if (arm_map) begin
+                            xbar_next[32*side +: 32] <= arm_value[0];
+                        end else begin
+                            step_delay[16*side +: 16]    <= arm_value[0][15:0];
+                            step_pos[23*side +: 23]      <= arm_value[1][22:0];
+                            ramp_target[16*side +: 16]   <= arm_value[2][15:0];
+                            ramp_interval[16*side +: 16] <= arm_value[3][15:0];
+                            ramp_pos[23*side +: 23]      <= arm_value[4][22:0];
+                        end
+                    end
                 if (arm_map) begin
-                    xbar_next[32*direction +: 32] <= arm_value[0];
-                    xbar_arm[direction]           <= 1'b1;
+                    xbar_arm[direction] <= 1'b1;
                 end else begin
-                    step_delay[16*direction +: 16]    <= arm_value[0][15:0];
-                    step_pos[23*direction +: 23]      <= arm_value[1][22:0];
-                    ramp_target[16*direction +: 16]   <= arm_value[2][15:0];
-                    ramp_interval[16*direction +: 16] <= arm_value[3][15:0];
-                    ramp_pos[23*direction +: 23]      <= arm_value[4][22:0];
-                    arm_step[lane_index]     <= access_data[0] && !step_late;
-                    arm_ramp[lane_index]     <= access_data[1] && !ramp_late;
-                    change_abort[lane_index] <= access_data[2];
+                    arm_step     <= access_data[0] && !step_late ? lane_select : 16'd0;
+                    arm_ramp     <= access_data[1] && !ramp_late ? lane_select : 16'd0;
+                    change_abort <= access_data[2] ? lane_select : 16'd0;
                 end
             end
 
             S_DATA: begin
-                state        <= S_ANSWER;
-                word_value_q <= word_value;
-                read_tally_q <= read_tally;
+                state <= S_ANSWER;
+                if (!in_file)
+                    answer_live <= live;
+                else if (status_word) begin
+                    answer_word  <= {word_value[15:0], 16'd0};
+                    answer_tally <= read_tally;
+                    answer_live  <= {16'd0, live[15:0]};
+                end else if (is_counter) begin
+                    answer_word  <= word_value;
+                    answer_tally <= read_tally;
+                end else if (damage_word) begin
+                    answer_word <= word_value & 32'h0000_0203;
+                    answer_live <= live & 32'h0000_0100;
+                end else
+                    answer_word <= word_value;
             end
 
             // an aux unit answers within 8 cycles, otherwise status 2
@@ -593,7 +782,6 @@ module core_regs (
                     state <= S_IDLE;
                     ack   <= 1'b1;
                     err   <= !aux_ack || aux_err;
-                    rdata <= aux_ack && !aux_err ? aux_rdata : 32'd0;
                 end
             end
 
@@ -601,23 +789,18 @@ module core_regs (
                 state      <= S_IDLE;
                 ack        <= !access_sched;
                 sched_done <= access_sched;
-                if (!access_sched) begin
+                if (!access_sched)
                     err <= !mapped;
-                    if (!mapped)
-                        rdata <= 32'd0;
-                    else if (!in_file)
-                        rdata <= live_q;
-                    else if (is_input && input_reg == I_STATUS)
-                        rdata <= {counter_value[15:0], live_q[15:0]};
-                    else if (is_counter)
-                        rdata <= counter_value;
-                    else if (output_reg == O_DAMAGE_CTRL)
-                        rdata <= {22'd0, word_value_q[9], live_q[8], 6'd0, word_value_q[1:0]};
-                    else
-                        rdata <= word_value_q;
-                end
             end
         endcase
+
+        // read data, with the error case of the aux port as a clear
+        if (aux_done && !(aux_ack && !aux_err))
+            rdata <= 32'd0;
+        else if (aux_done)
+            rdata <= aux_rdata;
+        else if (state == S_ANSWER && !access_sched)
+            rdata <= answer;
 
         // a scheduler write that loses to the host is dropped
         if (sched_clash) begin
@@ -628,6 +811,9 @@ module core_regs (
         if (rst) begin
             state         <= S_IDLE;
             scan          <= 7'd0;
+            reading       <= 1'b0;
+            scan_lane_hot <= 16'd1;
+            scan_kind_hot <= 8'd1;
             scan_write    <= 1'b0;
             ack           <= 1'b0;
             err           <= 1'b0;
@@ -653,74 +839,83 @@ module core_regs (
     reg [15:0] change_refused_q;
     reg [15:0] change_done_q;
     reg [15:0] xbar_refused_q;
+    reg [15:0] position_refused_q;   // sets the sticky bits a cycle after S_ARM
 
-    wire       changing = state == S_WAIT && writable;
-    wire       clearing = changing && clears;
+    wire       changing = writable;
     wire       refusing = state == S_ARM && arm_change
                        && ((access_data[0] && step_late) || (access_data[1] && ramp_late));
 
-    assign position_refused = refusing ? 16'd1 << lane_index : 16'd0;
+    assign position_refused = refusing ? lane_select : 16'd0;
 
     integer    j, n, e;
 
     always @(posedge clk) begin
-        event_valid_q    <= event_valid;
-        event_lane_q     <= event_lane;
-        event_kind_q     <= {event_lock_loss[1], event_bip_error[1], event_marker[1],
-                             event_lock_loss[0], event_bip_error[0], event_marker[0]};
-        event_syndrome_q <= event_syndrome;
-        word_fill_q      <= word_fill;
-        marker_started_q <= marker_started;
-        change_refused_q <= change_refused;
-        change_done_q    <= change_done;
-        xbar_refused_q   <= xbar_refused_lanes;
+        if (event_valid_q[0] && event_kind_q[0])
+            syndrome_ab[event_lane_q[2:0]] <= event_syndrome_q[7:0];
+        if (event_valid_q[1] && event_kind_q[3])
+            syndrome_ba[event_lane_q[5:3]] <= event_syndrome_q[15:8];
+    end
+
+    always @(posedge clk) begin
+        event_valid_q      <= event_valid;
+        event_lane_q       <= event_lane;
+        event_kind_q       <= {event_lock_loss[1], event_bip_error[1], event_marker[1],
+                               event_lock_loss[0], event_bip_error[0], event_marker[0]};
+        event_syndrome_q   <= event_syndrome;
+        word_fill_q        <= word_fill;
+        marker_started_q   <= marker_started;
+        change_refused_q   <= change_refused;
+        change_done_q      <= change_done;
+        xbar_refused_q     <= xbar_refused_lanes;
+        position_refused_q <= position_refused;
 
         if (changing && in_file && !is_counter && index == 8'h00)
             next_written[direction] <= 1'b1;
-        if (changing && in_file && !is_counter && index[7:6] == 2'b01)
-            config_written[direction][index[5:0]] <= 1'b1;
+        for (j = 0; j < 16; j = j + 1)
+            if (held[j / 8])
+                written_valid[j] <= 1'b0;
+            else if (lane_write[j] && config_kind != 8'd0)
+                written_valid[j] <= 1'b1;
 
         for (j = 0; j < 16; j = j + 1) begin
 
             // input tallies: a clearing write wins over an event, the scan
             // keeps an event that comes with it
             for (n = 0; n < 3; n = n + 1)
-                if (clearing && lane_index == j[3:0] && index[2:0] == n[2:0])
+                if (lane_write[j] && clear_kind[n])
                     tally_in[8*j + n] <= 1'b0;
                 else if (event_valid_q[j / 8] && event_lane_q[3*(j / 8) +: 3] == j[2:0]
                          && event_kind_q[3*(j / 8) + n])
                     tally_in[8*j + n] <= 1'b1;
-                else if (scan_take && scan_lane == j[3:0] && scan_kind == n[2:0])
+                else if (scan_go && scan_lane_hot[j] && scan_kind_hot[n])
                     tally_in[8*j + n] <= 1'b0;
             if (event_valid_q[j / 8] && event_lane_q[3*(j / 8) +: 3] == j[2:0] && event_kind_q[3*(j / 8)])
-                syndrome[8*j +: 8] <= event_syndrome_q[8*(j / 8) +: 8];
+                syndrome_valid[j] <= 1'b1;
 
             // output tallies
-            if (clearing && lane_index == j[3:0] && index[2:0] == T_FILL_WORDS)
+            if (lane_write[j] && clear_kind[T_FILL_WORDS])
                 tally_fill[5*j +: 5] <= 5'd0;
-            else if (scan_take && scan_lane == j[3:0] && scan_kind == T_FILL_WORDS)
+            else if (scan_go && scan_lane_hot[j] && scan_kind_hot[T_FILL_WORDS])
                 tally_fill[5*j +: 5] <= {4'd0, word_fill_q[j]};
             else if (word_fill_q[j])
-                tally_fill[5*j +: 5] <= tally_fill[5*j +: 5] + 5'd1;
-            if (clearing && lane_index == j[3:0] && index[2:0] == T_MARKERS_OUT)
+                tally_fill[5*j +: 5] <= increment(tally_fill[5*j +: 5]);
+            if (lane_write[j] && clear_kind[T_MARKERS_OUT])
                 tally_started[2*j +: 2] <= 2'd0;
-            else if (scan_take && scan_lane == j[3:0] && scan_kind == T_MARKERS_OUT)
+            else if (scan_go && scan_lane_hot[j] && scan_kind_hot[T_MARKERS_OUT])
                 tally_started[2*j +: 2] <= {1'b0, marker_started_q[j]};
             else if (marker_started_q[j])
                 tally_started[2*j +: 2] <= tally_started[2*j +: 2] + 2'd1;
 
             // sticky flags: a new event wins over a clear in the same cycle
-            if (changing && is_output && lane_index == j[3:0]) begin
-                if (output_reg == O_FLAGS)
-                    out_flags[3*j +: 3] <= out_flags[3*j +: 3] & ~access_data[2:0];
-                if (output_reg == O_CHANGE_CTRL && access_data[3])
-                    refused_sticky[j] <= 1'b0;
-                if (output_reg == O_CHANGE_CTRL && access_data[4])
-                    done_sticky[j] <= 1'b0;
-            end
+            if (flags_write[j])
+                out_flags[3*j +: 3] <= out_flags[3*j +: 3] & ~access_data[2:0];
+            if (change_write[j] && access_data[3])
+                refused_sticky[j] <= 1'b0;
+            if (change_write[j] && access_data[4])
+                done_sticky[j] <= 1'b0;
             if (word_fill_q[j])
                 out_flags[3*j] <= 1'b1;
-            if (change_refused_q[j] || (refusing && lane_index == j[3:0])) begin
+            if (change_refused_q[j] || position_refused_q[j]) begin
                 out_flags[3*j + 1] <= 1'b1;
                 refused_sticky[j]  <= 1'b1;
             end
@@ -730,24 +925,22 @@ module core_regs (
                 done_sticky[j] <= 1'b1;
 
             // marker_out configuration
-            if (changing && is_output && lane_index == j[3:0]) begin
-                if (output_reg == O_REWRITE) begin
-                    rewrite_enable[j]      <= access_data[8];
-                    rewrite_lane[8*j +: 8] <= access_data[7:0];
-                end
-                if (output_reg == O_DAMAGE_MASK)
-                    damage_mask[32*j +: 32] <= access_data;
-                if (output_reg == O_DAMAGE_CTRL) begin
-                    damage_sync[2*j +: 2] <= access_data[1:0];
-                    damage_continuous[j]  <= access_data[9];
-                end
+            if (lane_write[j] && kind_rewrite) begin
+                rewrite_enable[j]      <= access_data[8];
+                rewrite_lane[8*j +: 8] <= access_data[7:0];
+            end
+            if (lane_write[j] && kind_mask)
+                damage_mask[32*j +: 32] <= access_data;
+            if (lane_write[j] && kind_damage) begin
+                damage_sync[2*j +: 2] <= access_data[1:0];
+                damage_continuous[j]  <= access_data[9];
             end
 
             if (held[j / 8]) begin
                 tally_in[8*j +: 8]      <= 8'd0;
                 tally_fill[5*j +: 5]    <= 5'd0;
                 tally_started[2*j +: 2] <= 2'd0;
-                syndrome[8*j +: 8]      <= 8'd0;
+                syndrome_valid[j]       <= 1'b0;
                 out_flags[3*j +: 3]     <= 3'd0;
                 refused_sticky[j]       <= 1'b0;
                 done_sticky[j]          <= 1'b0;
@@ -761,8 +954,7 @@ module core_regs (
 
         for (e = 0; e < 2; e = e + 1)
             if (held[e]) begin
-                next_written[e]   <= 1'b0;
-                config_written[e] <= 64'd0;
+                next_written[e] <= 1'b0;
             end
     end
 

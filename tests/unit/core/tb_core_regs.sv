@@ -707,6 +707,7 @@ module tb_core_regs;
         direction_rst = 2'b01;
         repeat (3) @(negedge clk);
         direction_rst = 2'b00;
+        expect_read(16'h110C + 16'(32 * 2), 32'd0);
         for (k = 0; k < 40; k = k + 1)
             expected_count[k] = 0;
         stress_counters(4000);
