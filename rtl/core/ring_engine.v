@@ -59,7 +59,7 @@ module ring_engine #(
     localparam EW = 12;
 
     // one loop index per always block
-    integer ni, nj, nw, nx, ns, na, nd, nh, nf, nb, nq;
+    integer ni, nj, nw, nx, ns, na, nd, nh, nf, nb, nq, nc, nl, nr, ng;
 
     // ------------------------------------------------------------------------
     // Writer
@@ -83,13 +83,13 @@ module ring_engine #(
     reg  [7:0]    behind;
     reg  [7:0]    full_now;
     reg  [7:0]    lane_full;
-    reg  [4:0]    source_count;
+    // log count of each output lane's source, kept in step with log_count
+    // and src_r, which spares a count multiplexer per lane
+    reg  [4:0]    source_count [0:7];
 
     always @* begin
-        for (ni = 0; ni < 8; ni = ni + 1) begin
-            source_count   = log_count[5*src_r[ni] +: 5];
-            behind_now[ni] = source_count - place_r[ni] == 5'd16;
-        end
+        for (ni = 0; ni < 8; ni = ni + 1)
+            behind_now[ni] = source_count[ni] - place_r[ni] == 5'd16;
     end
 
     always @* begin
@@ -243,6 +243,18 @@ module ring_engine #(
     wire [15:0] issue_slot = started ? next_slot : due_slot;
     wire [4:0]  since_next = issue ? 5'd1 : since == 5'd31 ? since : since + 5'd1;
 
+    // The issue of the next cycle is also formed a cycle early, as a
+    // register, for the reads two starts ahead.
+    wire [TICK_DELAY-1:0] due_pipe_next  = {due_pipe[TICK_DELAY-2:0], bus_valid && bus_lane == 3'd7};
+    wire [2:0]            owed_next      = owed + {2'd0, due} - {2'd0, issue};
+    wire                  room_next      = since_next >= 5'(TICK_SPACING) &&
+                                           since_next >= 5'd9 + {1'b0, seconds_now} &&
+                                           (!tick_second || since_next >= 5'd16);
+    reg                   issue_early;
+
+    always @(posedge clk)
+        issue_early <= !rst && (owed_next != 3'd0 || due_pipe_next[TICK_DELAY-2]) && room_next;
+
     always @(posedge clk) begin
         if (bus_valid && bus_lane == 3'd7)
             due_slot <= bus_slot + READ_LEAD[15:0];
@@ -256,12 +268,11 @@ module ring_engine #(
             lane_start <= 8'd0;
             room       <= 1'b1;
         end else begin
-            due_pipe   <= {due_pipe[TICK_DELAY-2:0], bus_valid && bus_lane == 3'd7};
-            owed       <= owed + {2'd0, due} - {2'd0, issue};
+            due_pipe   <= due_pipe_next;
+            owed       <= owed_next;
             since      <= since_next;
             lane_start <= {lane_start[6:0], issue};
-            room       <= since_next >= 5'(TICK_SPACING) && since_next >= 5'd9 + {1'b0, seconds_now} &&
-                          (!tick_second || since_next >= 5'd16);
+            room       <= room_next;
             if (due && !started) begin
                 started   <= 1'b1;
                 next_slot <= due_slot;
@@ -277,6 +288,8 @@ module ring_engine #(
     reg  [19:0]   offset_r [0:7];
     wire [7:0]    search_hit;
     reg  [6:0]    search_offset;
+    reg  [2:0]    search_lane;
+    wire [8:0]    hit_ahead, hit_ahead_word;
     reg  [1:0]    search_m;
     reg  [7:0]    offset_load;
     wire [127:0]  ctl_quot;
@@ -303,13 +316,14 @@ module ring_engine #(
 
     reg           arm_seen, arm_sum, arm_judge, arm_check;
     reg  [2:0]    arm_lane;
+    reg  [7:0]    arm_hot;
     reg           arm_is_ramp, arm_both;
     reg  [15:0]   arm_target;
     reg  [22:0]   arm_pos;
     reg  [15:0]   arm_interval;
     reg  [7:0]    arm_clash;
-    reg  [19:0]   arm_offset;
-    reg  [15:0]   arm_delay;
+    wire [19:0]   arm_offset;
+    wire [15:0]   arm_delay;
     reg  [21:0]   arm_total;
     reg           arm_bad, arm_at_goal, arm_short;
     reg  [22:0]   arm_pos_ahead;
@@ -325,16 +339,17 @@ module ring_engine #(
         arm_judge <= !rst && arm_sum;
         arm_check <= !rst && arm_judge;
         arm_clash <= rst ? 8'd0 : arm_any & ~(arm_take ? 8'd1 << arm_in : 8'd0);
+        if (rst)
+            arm_hot <= 8'd0;
         if (arm_take) begin
             arm_lane     <= arm_in;
+            arm_hot      <= 8'd1 << arm_in;
             arm_is_ramp  <= !arm_step[arm_in];
             arm_both     <= arm_step[arm_in] && arm_ramp[arm_in];
             arm_target   <= arm_step[arm_in] ? step_delay : ramp_target;
             arm_pos      <= arm_step[arm_in] ? step_pos : ramp_pos;
             arm_interval <= ramp_interval;
         end
-        arm_offset         <= offset_r[arm_lane];
-        arm_delay          <= delay[16*arm_lane +: 16];
         arm_short          <= (arm_pos[22:8] == 15'd0 && arm_pos[7:0] < 8'd132) ||
                               (arm_is_ramp && arm_interval[15:7] == 9'd0 && arm_interval[6:0] < 7'd66);
         arm_pos_ahead      <= arm_pos - 23'd66;
@@ -346,6 +361,25 @@ module ring_engine #(
         arm_bad            <= (arm_total[21] && arm_total[20:7] != 14'h3FFF) ||
                               (!arm_total[21] && arm_total > TOTAL_MAX) || arm_short;
     end
+
+    // D and O of the arming lane, copied as in P1
+    wire [35:0]   arm_chain [0:8];
+
+    assign arm_chain[0] = 36'd0;
+
+    genvar a;
+    generate
+        for (a = 0; a < 8; a = a + 1) begin : g_arm
+            reg  [35:0] copy;
+
+            always @(posedge clk)
+                copy <= arm_hot[a] ? {offset_r[a], delay[16*a +: 16]} : 36'd0;
+
+            assign arm_chain[a+1] = arm_chain[a] | copy;
+        end
+    endgenerate
+
+    assign {arm_offset, arm_delay} = arm_chain[8];
 
     wire          arm_refused = ctl_busy[arm_lane] || held[arm_lane] || arm_bad;
     reg  [7:0]    arm_accept;
@@ -434,12 +468,21 @@ module ring_engine #(
     wire          divide_step = ctl_want_r[divide_lane];
     reg           divide_fetch;
     reg           divide_load;
-    reg  [15:0]   divide_base;
-    reg  [19:0]   divide_off;
+    wire [15:0]   divide_base;
+    wire [19:0]   divide_off;
     reg  [2:0]    divide_for;
+    reg  [7:0]    divide_hot;
     reg           divide_kind;
-    wire [22:0]   divide_in   = {7'd0, divide_base} + 23'(`LAT_L) +
-                                {{3{divide_off[19]}}, divide_off};
+
+    // L is folded in by one carry-save step, so that a single adder follows
+    // the operand copies.
+    wire [22:0]   divide_a     = {7'd0, divide_base};
+    wire [22:0]   divide_b     = {{3{divide_off[19]}}, divide_off};
+    wire [22:0]   divide_l     = 23'(`LAT_L);
+    wire [22:0]   divide_sum   = divide_a ^ divide_b ^ divide_l;
+    wire [21:0]   divide_carry = divide_a[21:0] & divide_b[21:0] | divide_a[21:0] & divide_l[21:0] |
+                                 divide_b[21:0] & divide_l[21:0];
+    wire [22:0]   divide_in    = divide_sum + {divide_carry, 1'b0};
 
     ring_div66 divider (
         .clk       (clk),
@@ -462,10 +505,9 @@ module ring_engine #(
         divide_load     <= !rst && divide_fetch;
         if (divide_go) begin
             divide_for  <= divide_lane;
+            divide_hot  <= 8'd1 << divide_lane;
             divide_kind <= divide_step;
         end
-        divide_base <= divide_kind ? ctl_target[16*divide_for +: 16] : delay[16*divide_for +: 16];
-        divide_off  <= divide_kind ? offset_r[divide_for] : sw_offset[20*divide_for +: 20];
         if (rst) begin
             divide_job  <= 1'b0;
             divide_rest <= 2'd0;
@@ -483,6 +525,29 @@ module ring_engine #(
         end
     end
 
+    // operands of the lane, copied as in P1
+    wire [35:0]   divide_chain [0:8];
+
+    assign divide_chain[0] = 36'd0;
+
+    genvar d;
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : g_divide
+            reg  [35:0] step_copy, switch_copy;
+
+            always @(posedge clk) begin
+                step_copy   <= divide_hot[d] && divide_kind ?
+                               {ctl_target[16*d +: 16], offset_r[d]} : 36'd0;
+                switch_copy <= divide_hot[d] && !divide_kind ?
+                               {delay[16*d +: 16], sw_offset[20*d +: 20]} : 36'd0;
+            end
+
+            assign divide_chain[d+1] = divide_chain[d] | step_copy | switch_copy;
+        end
+    endgenerate
+
+    assign {divide_base, divide_off} = divide_chain[8];
+
     wire [7:0]    ctl_divide_start = divide_go && divide_step ? 8'd1 << divide_lane : 8'd0;
 
     reg  [15:0]   divided_quot;
@@ -494,10 +559,18 @@ module ring_engine #(
     end
 
     wire [7:0]    ctl_done;
-    wire [127:0]  ctl_a_quot;
-    wire [55:0]   ctl_a_rem;
-    wire [127:0]  ctl_b_quot;
-    wire [55:0]   ctl_b_rem;
+    wire [7:0]    ctl_now;
+    wire [7:0]    ctl_zero;
+    wire [7:0]    ctl_ramp_kind;
+    reg           start_up, start_last;
+    wire [7:0]    ctl_place;
+    wire [183:0]  ctl_gap;
+    wire [7:0]    ctl_ramp_next;
+    wire [22:0]   place_gap;
+    wire [22:0]   start_gap;
+    reg  [15:0]   change_delay;
+    reg  [15:0]   change_quot;
+    reg  [6:0]    change_rem;
     wire [7:0]    ctl_change;
     wire [55:0]   ctl_bit;
     wire [7:0]    ctl_ramp;
@@ -513,16 +586,12 @@ module ring_engine #(
                 .accept          (arm_accept[j]),
                 .accept_ramp     (accept_ramp),
                 .accept_target   (accept_target),
-                .accept_pos      (accept_pos),
-                .accept_interval (accept_interval),
                 .abort           (abort[j]),
                 .busy            (ctl_busy[j]),
                 .target          (ctl_target[16*j +: 16]),
                 .divide_want     (ctl_divide_want[j]),
                 .divide_start    (ctl_divide_start[j]),
                 .divide_done     (ctl_divide_done[j]),
-                .divide_quot     (divided_quot),
-                .divide_rem      (divided_rem),
                 .offset_load    (offset_load[j]),
                 .offset_quot    (sw_quot[16*j +: 16]),
                 .offset_rem     (sw_rem[7*j +: 7]),
@@ -534,14 +603,20 @@ module ring_engine #(
                 .ramp_running   (ramp_running[j]),
                 .change_done    (ctl_done[j]),
                 .word_start     (lane_start[j]),
-                .word_m         (tick_m[1:0]),
                 .search_hit     (search_hit[j]),
-                .search_offset  (search_offset),
-                .search_m       (search_m),
-                .a_quot         (ctl_a_quot[16*j +: 16]),
-                .a_rem          (ctl_a_rem[7*j +: 7]),
-                .b_quot         (ctl_b_quot[16*j +: 16]),
-                .b_rem          (ctl_b_rem[7*j +: 7]),
+                .place          (ctl_place[j]),
+                .place_gap      (place_gap),
+                .gap_ahead      (ctl_gap[23*j +: 23]),
+                .ramp_next      (ctl_ramp_next[j]),
+                .start_gap      (start_gap),
+                .change_now     (ctl_now[j]),
+                .change_zero    (ctl_zero[j]),
+                .change_ramp    (ctl_ramp_kind[j]),
+                .ramp_up        (start_up),
+                .ramp_last      (start_last),
+                .change_delay   (change_delay),
+                .change_quot    (change_quot),
+                .change_rem     (change_rem),
                 .word_change    (ctl_change[j]),
                 .word_bit       (ctl_bit[7*j +: 7]),
                 .word_ramp      (ctl_ramp[j]),
@@ -592,6 +667,151 @@ module ring_engine #(
             assign lane_offset[20*j +: 20] = offset_r[j];
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Change values of the lane that starts next
+    // ------------------------------------------------------------------------
+    // D and L + D + O after a step or a ramp change are formed once, in the
+    // cycle before the lane's start, from the lane's values read one cycle
+    // earlier. Around a change these have stood for at least three cycles.
+    (* ram_style = "distributed" *)
+    reg  [15:0]   target_mem   [0:7];
+    (* ram_style = "distributed" *)
+    reg  [22:0]   step_mem     [0:7];
+    (* ram_style = "distributed" *)
+    reg  [22:0]   pos_mem      [0:7];
+    (* ram_style = "distributed" *)
+    reg  [15:0]   interval_mem [0:7];
+
+    always @(posedge clk) begin
+        if (arm_accept != 8'd0) begin
+            target_mem[arm_lane]   <= accept_target;
+            pos_mem[arm_lane]      <= accept_pos;
+            interval_mem[arm_lane] <= accept_interval;
+        end
+        if (ctl_divide_done != 8'd0)
+            step_mem[divide_for] <= {divided_quot, divided_rem};
+    end
+
+    // Lane 0 starts after an issue and every other lane after the one
+    // before, so the lane two starts ahead is known, except that lane 0 is
+    // taken whenever no later lane can be.
+    reg  [2:0]    start_after;
+    wire [7:0]    start_next = rst ? 8'd0 : {lane_start[6:0], issue_early};
+    wire [2:0]    two_ahead  = issue_early ? 3'd1 :
+                               lane_start[6:0] != 7'd0 ? start_after + 3'd1 : 3'd0;
+    wire [7:0]    two_hot    = 8'd1 << two_ahead;
+    wire [2:0]    start_lane = start_after - 3'd1;
+
+    always @(posedge clk)
+        start_after <= issue_early ? 3'd1 : start_after + 3'd1;
+
+    // D of every lane, for the distance to its ramp target
+    (* ram_style = "distributed" *)
+    reg  [15:0]   delay_mem [0:7];
+    reg  [7:0]    delay_set;
+
+    always @(posedge clk) begin
+        if (ctl_now != 8'd0)
+            delay_mem[start_lane] <= change_delay;
+        if (rst)
+            delay_set <= 8'd0;
+        else if (ctl_now != 8'd0)
+            delay_set[start_lane] <= 1'b1;
+    end
+
+    // the lane two starts ahead
+    reg  [23:0]   two_values;
+    reg           ramp_two;
+    reg  [15:0]   target_two, delay_two, quot_two, interval_two;
+    reg  [6:0]    rem_two;
+    reg  [22:0]   step_two;
+
+    always @* begin
+        two_values = 24'd0;
+        for (nr = 0; nr < 8; nr = nr + 1)
+            two_values = two_values |
+                         ({24{two_hot[nr]}} & {ctl_ramp_kind[nr], ctl_quot[16*nr +: 16],
+                                               ctl_rem[7*nr +: 7]});
+    end
+
+    always @(posedge clk) begin
+        {ramp_two, quot_two, rem_two} <= two_values;
+        target_two   <= target_mem[two_ahead];
+        delay_two    <= delay_set[two_ahead] ? delay_mem[two_ahead] : 16'd0;
+        step_two     <= step_mem[two_ahead];
+        interval_two <= interval_mem[two_ahead];
+    end
+
+    // Target minus D, one bit wider so that any distance keeps its sign.
+    // Both ramp directions are formed beside it.
+    wire [16:0]   ramp_distance = {1'b0, target_two} - {1'b0, delay_two};
+    wire          next_up       = !ramp_distance[16];
+    wire          wrap_up       = rem_two == 7'd65;
+    wire          wrap_down     = rem_two == 7'd0;
+
+    always @(posedge clk) begin
+        start_up   <= next_up;
+        start_last <= ramp_distance == 17'd1 || ramp_distance == 17'h1FFFF;
+        if (ramp_two) begin
+            change_delay <= next_up ? delay_two + 16'd1 : delay_two - 16'd1;
+            change_quot  <= next_up ? quot_two + {15'd0, wrap_up} : quot_two - {15'd0, wrap_down};
+            change_rem   <= next_up ? (wrap_up ? 7'd0 : rem_two + 7'd1)
+                                    : (wrap_down ? 7'd65 : rem_two - 7'd1);
+        end else begin
+            change_delay <= target_two;
+            change_quot  <= step_two[22:7];
+            change_rem   <= step_two[6:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Distance to the next change
+    // ------------------------------------------------------------------------
+    // A hit places the first change from the arm's position. A start moves
+    // the lane's distance on by one word, or by a ramp interval after a ramp
+    // change. Both sums for the lane that starts next are formed in the
+    // cycle before, from its distance as it will stand at the start.
+    // The position is taken with the hit, as an arm in that cycle may
+    // write it.
+    reg  [22:0]   pos_hit;
+
+    always @(posedge clk)
+        pos_hit <= arm_accept[search_lane] ? accept_pos : pos_mem[search_lane];
+
+    assign place_gap = pos_hit + {{14{hit_ahead[8]}}, hit_ahead};
+
+    // A lane placed in the cycle before its start has no change due in that
+    // word, so only its sum of one word is needed, and it is formed here
+    // directly from the hit.
+    wire [22:0]   place_gap_word = pos_hit + {{14{hit_ahead_word[8]}}, hit_ahead_word};
+    // The distance is read two starts ahead, and a hit in the cycle after
+    // replaces it.
+    reg  [22:0]   gap_ahead_two;
+    reg  [22:0]   gap_two, place_gap_two;
+    reg           place_two;
+    reg  [22:0]   gap_plus, gap_minus;
+
+    always @* begin
+        gap_ahead_two = 23'd0;
+        for (ng = 0; ng < 8; ng = ng + 1)
+            gap_ahead_two = gap_ahead_two | ({23{two_hot[ng]}} & ctl_gap[23*ng +: 23]);
+    end
+
+    always @(posedge clk) begin
+        gap_two       <= gap_ahead_two;
+        place_gap_two <= place_gap;
+        place_two     <= (two_hot & ctl_place) != 8'd0;
+    end
+
+    wire [22:0]   gap_next = place_two ? place_gap_two : gap_two;
+
+    always @(posedge clk) begin
+        gap_plus  <= gap_next + {7'd0, interval_two};
+        gap_minus <= (start_next & ctl_place) != 8'd0 ? place_gap_word : gap_next - 23'd66;
+    end
+
+    assign start_gap = ctl_ramp_next != 8'd0 ? gap_plus : gap_minus;
 
     assign two_reads   = ctl_change & ~ctl_ramp;
     assign tick_second = two_reads != 8'd0 || sw_split_any || second_pending;
@@ -650,58 +870,128 @@ module ring_engine #(
     assign        sw_split_any = sw_split != 8'd0;
     wire          sw_whole1 = sw_due[lane1] && !sw_split[lane1];
 
+    // L + D + O of the lane is copied in P0, the start cycle, and the
+    // word's pair is formed in P1. The sources and the log place are copied
+    // there too, so that P2 reads the log from registers.
+    localparam TW = 36;
+
+    wire [TW-1:0] total_chain [0:8];
+
+    assign total_chain[0] = {TW{1'b0}};
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_total
+            reg  [TW-1:0] copy;
+
+            always @(posedge clk)
+                copy <= lane_start[k] ?
+                        {ctl_now[k], ctl_zero[k], ctl_quot[16*k +: 16], ctl_rem[7*k +: 7],
+                         sw_src[3*k +: 3], src_r[k], place_r[k]} : {TW{1'b0}};
+
+            assign total_chain[k+1] = total_chain[k] | copy;
+        end
+    endgenerate
+
+    wire          now1, zero1;
+    wire [15:0]   total_quot1;
+    wire [6:0]    total_rem1;
+    wire [2:0]    sw_src1, src1;
+    wire [4:0]    place1;
+    reg  [15:0]   next_quot1;
+    reg  [6:0]    next_rem1;
+
+    assign {now1, zero1, total_quot1, total_rem1, sw_src1, src1, place1} = total_chain[8];
+
+    always @(posedge clk) begin
+        next_quot1 <= change_quot;
+        next_rem1  <= change_rem;
+    end
+
+    reg  [15:0]   ctl_a_quot2, ctl_b_quot2;
+    reg  [6:0]    ctl_a_rem2, ctl_b_rem2;
+
+    always @(posedge clk) begin
+        ctl_a_quot2 <= now1 && zero1 ? next_quot1 : total_quot1;
+        ctl_a_rem2  <= now1 && zero1 ? next_rem1 : total_rem1;
+        ctl_b_quot2 <= now1 ? next_quot1 : total_quot1;
+        ctl_b_rem2  <= now1 ? next_rem1 : total_rem1;
+    end
+
+    // P1 copies each lane's values in its own cycle, and P2 takes the one
+    // copy that is not zero. That is much cheaper than a lane multiplexer,
+    // because a cleared register needs no logic cell.
+    localparam PW = 71;
+
+    reg  [7:0]    lane1_hot;
+    wire [PW-1:0] pick_chain [0:8];
+
+    always @(posedge clk)
+        lane1_hot <= rst ? 8'd0 : lane_start;
+
+    assign pick_chain[0] = {PW{1'b0}};
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_pick
+            wire [PW-1:0] values = {sw_bit[7*k +: 7], ctl_bit[7*k +: 7], sw_sin[8*k +: 8],
+                                    sw_phase[7*k +: 7], sw_start[12*k +: 12],
+                                    sw_quot[16*k +: 16], sw_rem[7*k +: 7], phase_r[k]};
+            reg  [PW-1:0] copy;
+
+            always @(posedge clk)
+                copy <= lane1_hot[k] ? values : {PW{1'b0}};
+
+            assign pick_chain[k+1] = pick_chain[k] | copy;
+        end
+    endgenerate
+
+    wire [6:0]    pick_sw_bit, pick_ctl_bit, pick_sw_phase, pick_sw_rem;
+    wire [6:0]    pick_phase;
+    wire [7:0]    pick_sin;
+    wire [EW-1:0] pick_sw_start;
+    wire [15:0]   pick_sw_quot;
+
+    assign {pick_sw_bit, pick_ctl_bit, pick_sin, pick_sw_phase, pick_sw_start,
+            pick_sw_quot, pick_sw_rem, pick_phase} = pick_chain[8];
+
     reg           v2;
     reg  [2:0]    lane2, src2, b_src2;
-    reg  [15:0]   m2;
-    reg  [15:0]   a_quot2, b_quot2;
-    reg  [6:0]    a_rem2, b_rem2, bit2;
-    reg           change2, ramp2, up2, search2;
     reg  [4:0]    place2;
-    reg  [6:0]    phase2, b_phase2;
-    reg  [EW-1:0] start2, b_start2;
+    reg  [7:0]    lane2_hot;
+    reg  [15:0]   m2;
+    reg           change2, ramp2, up2, search2;
+    reg  [EW-1:0] start_kept2;
     reg           start_on2, b_start_on2;
     reg           sw2, sw_whole2;
-    reg  [7:0]    sin2;
 
     always @(posedge clk) begin
         v2          <= !rst && v1;
         lane2       <= lane1;
+        lane2_hot   <= rst ? 8'd0 : lane1_hot;
         m2          <= m1;
-        bit2        <= sw_word1 ? sw_bit[7*lane1 +: 7] : ctl_bit[7*lane1 +: 7];
         ramp2       <= ctl_ramp[lane1] && !sw_word1;
         up2         <= ctl_up[lane1];
         search2     <= ctl_search[lane1];
         sw2         <= sw_word1;
         sw_whole2   <= sw_whole1;
-        sin2        <= sw_sin[8*lane1 +: 8];
-        b_src2      <= sw_word1 ? sw_src[3*lane1 +: 3] : src_r[lane1];
-        b_phase2    <= sw_phase[7*lane1 +: 7];
-        b_start2    <= sw_start[12*lane1 +: 12];
         b_start_on2 <= sw_start_on[lane1];
-        if (sw_whole1) begin
-            src2      <= sw_src[3*lane1 +: 3];
-            a_quot2   <= sw_quot[16*lane1 +: 16];
-            a_rem2    <= sw_rem[7*lane1 +: 7];
-            b_quot2   <= sw_quot[16*lane1 +: 16];
-            b_rem2    <= sw_rem[7*lane1 +: 7];
-            change2   <= 1'b0;
-            place2    <= sw_place[5*lane1 +: 5];
-            phase2    <= sw_phase[7*lane1 +: 7];
-            start2    <= sw_start[12*lane1 +: 12];
-            start_on2 <= sw_start_on[lane1];
-        end else begin
-            src2      <= src_r[lane1];
-            a_quot2   <= ctl_a_quot[16*lane1 +: 16];
-            a_rem2    <= ctl_a_rem[7*lane1 +: 7];
-            b_quot2   <= sw_word1 ? sw_quot[16*lane1 +: 16] : ctl_b_quot[16*lane1 +: 16];
-            b_rem2    <= sw_word1 ? sw_rem[7*lane1 +: 7] : ctl_b_rem[7*lane1 +: 7];
-            change2   <= sw_word1 || ctl_change[lane1];
-            place2    <= place_r[lane1];
-            phase2    <= phase_r[lane1];
-            start2    <= start_entry[lane1];
-            start_on2 <= start_active[lane1];
-        end
+        start_kept2 <= start_entry[lane1];
+        src2        <= sw_whole1 ? sw_src1 : src1;
+        b_src2      <= sw_word1 ? sw_src1 : src1;
+        place2      <= sw_whole1 ? sw_place[5*lane1 +: 5] : place1;
+        change2     <= !sw_whole1 && (sw_word1 || ctl_change[lane1]);
+        start_on2   <= sw_whole1 ? sw_start_on[lane1] : start_active[lane1];
     end
+
+    wire [6:0]    bit2     = sw2 ? pick_sw_bit : pick_ctl_bit;
+    wire [7:0]    sin2     = pick_sin;
+    wire [6:0]    b_phase2 = pick_sw_phase;
+    wire [EW-1:0] b_start2 = pick_sw_start;
+    wire [15:0]   a_quot2  = sw_whole2 ? pick_sw_quot : ctl_a_quot2;
+    wire [6:0]    a_rem2   = sw_whole2 ? pick_sw_rem : ctl_a_rem2;
+    wire [15:0]   b_quot2  = sw2 ? pick_sw_quot : ctl_b_quot2;
+    wire [6:0]    b_rem2   = sw2 ? pick_sw_rem : ctl_b_rem2;
+    wire [6:0]    phase2   = sw_whole2 ? pick_sw_phase : pick_phase;
+    wire [EW-1:0] start2   = sw_whole2 ? pick_sw_start : start_kept2;
 
     // P2: next logged change of the source
     wire [EW+6:0] candidate = log_mem[{src2, place2[3:0]}];
@@ -836,6 +1126,30 @@ module ring_engine #(
         start_old4 <= start3;
     end
 
+    // The new source and offset are copied in P2, as in P1, and held in P3.
+    // They stay put from the switch's found state until its commit.
+    wire [22:0]   switch_chain [0:8];
+
+    assign switch_chain[0] = 23'd0;
+
+    genvar o;
+    generate
+        for (o = 0; o < 8; o = o + 1) begin : g_switch
+            reg  [22:0] copy;
+
+            always @(posedge clk)
+                copy <= lane2_hot[o] ? {sw_src[3*o +: 3], sw_offset[20*o +: 20]} : 23'd0;
+
+            assign switch_chain[o+1] = switch_chain[o] | copy;
+        end
+    endgenerate
+
+    reg  [2:0]    switch_src4;
+    reg  [19:0]   switch_offset4;
+
+    always @(posedge clk)
+        {switch_src4, switch_offset4} <= switch_chain[8];
+
     // A switch completes with its word: from the next word on the lane reads
     // its new source with the phase and log place taken at N.
     wire          split_switch = sw4 && !sw_whole4;
@@ -856,8 +1170,8 @@ module ring_engine #(
             phase_r[lane4]      <= split_switch ? b_phase4 : phase4;
             start_active[lane4] <= split_switch ? b_start_on4 : start_on4;
             if (sw4) begin
-                src_r[lane4]       <= sw_src[3*lane4 +: 3];
-                offset_r[lane4]    <= sw_offset[20*lane4 +: 20];
+                src_r[lane4]       <= switch_src4;
+                offset_r[lane4]    <= switch_offset4;
                 commit[lane4]      <= 1'b1;
                 offset_load[lane4] <= 1'b1;
             end
@@ -865,6 +1179,18 @@ module ring_engine #(
         if (v4)
             start_entry[lane4] <= split_switch ? b_start4 : start4;
     end
+
+    wire [4:0]    switch_count4 = log_count[5*switch_src4 +: 5] +
+                                  {4'd0, log_write && log_write_lane == switch_src4};
+
+    always @(posedge clk)
+        for (nc = 0; nc < 8; nc = nc + 1)
+            if (rst)
+                source_count[nc] <= 5'd0;
+            else if (v4 && sw4 && lane4 == nc[2:0])
+                source_count[nc] <= switch_count4;
+            else if (log_write && log_write_lane == src_r[nc])
+                source_count[nc] <= source_count[nc] + 5'd1;
 
     // P4: split and carry of both reads under the word's phase
 
@@ -1105,6 +1431,15 @@ module ring_engine #(
         if (v6 && !b6 && two6)
             second_region[lane6] <= region_b6;
 
+    // the read in flight, P7 and P8
+    reg  [1:0]    v_rd, b_rd, change_rd, single_rd, up_rd, search_rd, two_rd;
+    reg  [5:0]    lane_rd;
+    reg  [31:0]   m_rd, q_rd, q_b_rd;
+    reg  [1:0]    swap_rd;
+    reg  [13:0]   r_rd, r_b_rd, bit_rd;
+    reg  [3:0]    region_rd, lap_rd, sin_swap_rd;
+    reg  [15:0]   sin_rd;
+
     // Entry indices in the word meta count per output lane. At a switch the
     // new source's indices are moved on so that its entry at N follows the
     // old source's entry before N, because an equal index would hide the
@@ -1139,14 +1474,6 @@ module ring_engine #(
         end
 
     // P7 and P8: the read in flight
-    reg  [1:0]    v_rd, b_rd, change_rd, single_rd, up_rd, search_rd, two_rd;
-    reg  [5:0]    lane_rd;
-    reg  [31:0]   m_rd, q_rd, q_b_rd;
-    reg  [1:0]    swap_rd;
-    reg  [13:0]   r_rd, r_b_rd, bit_rd;
-    reg  [3:0]    region_rd, lap_rd, sin_swap_rd;
-    reg  [15:0]   sin_rd;
-
     always @(posedge clk) begin
         v_rd      <= rst ? 2'd0 : {v_rd[0], v6};
         b_rd      <= {b_rd[0], b6};
@@ -1273,6 +1600,7 @@ module ring_engine #(
 
     always @(posedge clk) begin
         search_hit_r  <= look10 && (start_zero || start_high) ? 8'd1 << lane10 : 8'd0;
+        search_lane   <= lane10;
         search_offset <= start_zero ? 7'd0 : 7'd66 - r_a10;
         search_m      <= m10[1:0];
         if (rst)
@@ -1282,6 +1610,36 @@ module ring_engine #(
         if (v9 && !b9)
             last_entry[lane9] <= r_b9 == 7'd0 ? q_b9 : q_b9 + 16'd1;
     end
+
+    // The hit names its word, and the words the lane has started since are
+    // taken off. It is placed one cycle later, and a word started in that
+    // cycle is taken off there. Only the lane with the hit uses the result.
+    reg  [1:0]    word_m_last [0:7];
+    reg  [8:0]    hit_back, hit_back_word, hit_back_two;
+
+    wire [1:0]    hit_m_now = lane_start[search_lane] ? tick_m[1:0] : word_m_last[search_lane];
+    wire [1:0]    hit_since = hit_m_now - search_m;
+    wire [8:0]    hit_taken = hit_since == 2'd0 ? 9'd0 : hit_since == 2'd1 ? 9'd66 : 9'd132;
+    wire [8:0]    hit_word  = hit_since == 2'd0 ? 9'd66 : hit_since == 2'd1 ? 9'd132 : 9'd198;
+    wire [8:0]    hit_two   = hit_since == 2'd0 ? 9'd132 : hit_since == 2'd1 ? 9'd198 : 9'd264;
+
+    // one and two words less, for a start in the cycle of the hit
+    always @(posedge clk) begin
+        for (nl = 0; nl < 8; nl = nl + 1)
+            if (lane_start[nl])
+                word_m_last[nl] <= tick_m[1:0];
+        hit_back      <= {2'd0, search_offset} - hit_taken;
+        hit_back_word <= {2'd0, search_offset} - hit_word;
+        hit_back_two  <= {2'd0, search_offset} - hit_two;
+    end
+
+    reg           hit_start;
+
+    always @(posedge clk)
+        hit_start <= start_next[search_lane];
+
+    assign hit_ahead      = hit_start ? hit_back_word : hit_back;
+    assign hit_ahead_word = hit_start ? hit_back_two : hit_back_word;
 
     always @(posedge clk) begin
         v10      <= !rst && v9;
