@@ -23,11 +23,19 @@ shell_lock=${SHELL_LOCK-constraints/shell_lock.py}
 [ -z "$shell_lock" ] || [ -f "$shell_lock" ] || { echo "pnr: shell lock $shell_lock is missing"; exit 1; }
 echo "pnr: shell lock ${shell_lock:-none}"
 
+# Reference switch route lock, SHELL_ROUTES= routes without it. The routes
+# start on the locked LUT sites, so a run without the shell lock drops them too.
+shell_routes=${SHELL_ROUTES-constraints/shell_routes.py}
+[ -n "$shell_lock" ] || shell_routes=
+[ -z "$shell_routes" ] || [ -f "$shell_routes" ] || { echo "pnr: route lock $shell_routes is missing"; exit 1; }
+echo "pnr: route lock ${shell_routes:-none}"
+
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/passthrough.lpf \
     ${shell_lock:+--pre-place "$shell_lock"} \
+    ${shell_routes:+--pre-route "$shell_routes"} \
     --seed "$seed" \
     --placer static \
     --threads 2 \

@@ -119,7 +119,8 @@ full-pnr: $(FLOW)/synth/passthrough_top.stage
 	@pnr=0; \
 	$(FLOW_STAGE) pnr-passthrough_top-seed$(SEED) \
 	    --inputs $(FLOW)/synth/passthrough_top.json $(FLOW_LPF) flow/pnr.sh flow/timebase_delays.py scripts/flow_report.py \
-	    --tools nextpnr-ecp5 ecppack \
+	        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
+	    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
 	    --outputs $(FLOW_PNR)/report.json $(FLOW_PNR)/routed.json $(FLOW_PNR)/image.bit \
 	        $(FLOW_PNR)/timebase_delays.json \
 	    -- sh flow/pnr.sh $(FLOW)/synth/passthrough_top.json $(FLOW_PNR) $(SEED) \

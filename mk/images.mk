@@ -1,13 +1,15 @@
 # ============================================================================
-# images.mk - shell lock, shell map and multiboot flash
+# images.mk - shell and route locks, shell map, multiboot flash
 # ============================================================================
 
 IMAGES_OUT := $(BUILD)/images
 
-CHECKS += images-selftest shell-map shell-lock-check flash-check
-FULL   += flash
+CHECKS += images-selftest shell-map shell-lock-check shell-routes-selftest shell-routes-device \
+          flash-check
+FULL   += flash shell-routes-check
 
-.PHONY: images-selftest shell-map shell-lock shell-lock-check shell-compare flash flash-check
+.PHONY: images-selftest shell-map shell-lock shell-lock-check shell-compare flash flash-check \
+        shell-routes shell-routes-selftest shell-routes-device shell-routes-check
 
 # ----------------------------------------------------------------------------
 # Shell placement lock
@@ -33,6 +35,73 @@ shell-lock-check: $(FLOW)/synth/fallback_top.stage
 	    --log $(IMAGES_OUT)/lock_check/nextpnr.log > $(IMAGES_OUT)/lock_check/lock.log 2>&1 \
 	    || { tail -25 $(IMAGES_OUT)/lock_check/lock.log; exit 1; }
 	grep "^shell_lock: .* locked" $(IMAGES_OUT)/lock_check/lock.log
+
+# ----------------------------------------------------------------------------
+# Reference switch route lock
+# ----------------------------------------------------------------------------
+# flow/pnr.sh binds the routes of constraints/shell_routes.py before routing.
+# SHELL_ROUTES= routes without them, and SHELL_LOCK= drops both locks. The
+# routes start on the locked switch LUT sites, so they are written again from
+# a routed build made with the new shell lock after the shell lock changes:
+#   make full-pnr SHELL_ROUTES=
+#   make shell-routes
+SHELL_ROUTES_FROM ?= $(FLOW)/pnr/seed$(SEED)
+
+shell-routes:
+	$(PYTHON) scripts/shell_routes.py $(SHELL_ROUTES_FROM)/routed.json constraints/shell_routes.py \
+	    --delays $(SHELL_ROUTES_FROM)/timebase_delays.json \
+	    --run "make full-pnr SEED=$(SEED) SHELL_ROUTES= at commit $(FLOW_BUILD_ID)"
+
+# lock applied to a stand-in context, and the check on small routed netlists
+shell-routes-selftest:
+	$(PYTHON) tests/unit/shell_routes/test_shell_routes.py --work $(IMAGES_OUT)/shell_routes_selftest
+
+# copy of a route lock with its first pip renamed
+SHELL_ROUTES_CHANGE = $(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+    pip = re.search(r'\(\"[^\"]+\", \"([^\"]+)\"\)', text).group(1); \
+    open(sys.argv[2], 'w').write(text.replace(pip, pip[:-1] + ('2' if pip[-1] == '1' else '1'), 1))"
+
+# The lock in nextpnr itself, on a design of the switch LUTs and PLLs alone
+# placed on the locked sites. Routed with the lock, the design must carry the
+# locked routes. Routed with a lock whose first pip is renamed, nextpnr must
+# stop before routing.
+SHELL_ROUTES_DEVICE := $(IMAGES_OUT)/shell_routes_device
+SHELL_ROUTES_NEXTPNR = SHELL_ROUTES_PROBE=constraints/shell_routes.py nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json $(SHELL_ROUTES_DEVICE)/probe.json --pre-place tests/unit/shell_routes/place_probe.py --placer static --threads 1
+
+shell-routes-device:
+	@rm -rf $(SHELL_ROUTES_DEVICE) && mkdir -p $(SHELL_ROUTES_DEVICE)
+	TMPDIR=/tmp yosys -q -l $(SHELL_ROUTES_DEVICE)/yosys.log -p "read_verilog tests/unit/shell_routes/route_probe.v; \
+	    synth_ecp5 -top route_probe -json $(SHELL_ROUTES_DEVICE)/probe.json"
+	$(SHELL_ROUTES_NEXTPNR) --pre-route constraints/shell_routes.py --write $(SHELL_ROUTES_DEVICE)/routed.json \
+	    --log $(SHELL_ROUTES_DEVICE)/good.log --quiet > $(SHELL_ROUTES_DEVICE)/good.out 2>&1 \
+	    || { tail -25 $(SHELL_ROUTES_DEVICE)/good.out; exit 1; }
+	grep "^shell_routes: .* bound locked" $(SHELL_ROUTES_DEVICE)/good.out
+	$(PYTHON) scripts/check_shell_routes.py $(SHELL_ROUTES_DEVICE)/routed.json --routes constraints/shell_routes.py
+	$(SHELL_ROUTES_CHANGE) constraints/shell_routes.py $(SHELL_ROUTES_DEVICE)/shell_routes_bad.py
+	! $(SHELL_ROUTES_NEXTPNR) --pre-route $(SHELL_ROUTES_DEVICE)/shell_routes_bad.py \
+	    --write $(SHELL_ROUTES_DEVICE)/routed_bad.json --log $(SHELL_ROUTES_DEVICE)/bad.log --quiet \
+	    > $(SHELL_ROUTES_DEVICE)/bad.out 2>&1
+	grep "^shell_routes: " $(SHELL_ROUTES_DEVICE)/bad.out
+	grep -q "route lock does not match this design" $(SHELL_ROUTES_DEVICE)/bad.out
+	@echo "shell-routes-device: PASS, locked routes kept by the router, a renamed pip stops nextpnr"
+
+# Every routed image must carry the locked routes, bound locked. The same
+# check against a lock with one pip changed must then fail on the first image.
+# The images are not made here, because a stage that fails timing leaves its
+# routed netlist without a stamp. A missing image fails the check.
+SHELL_ROUTES_IMAGES ?= $(FLOW)/pnr/seed$(SEED) $(IMAGES_OUT)/pnr/generator_top $(IMAGES_OUT)/pnr/fallback_top
+SHELL_ROUTES_BAD    := $(IMAGES_OUT)/shell_routes_bad
+
+shell-routes-check:
+	@rm -rf $(SHELL_ROUTES_BAD) && mkdir -p $(SHELL_ROUTES_BAD)
+	$(foreach image,$(SHELL_ROUTES_IMAGES),$(PYTHON) scripts/check_shell_routes.py $(image)/routed.json \
+	    --routes constraints/shell_routes.py --delays $(image)/timebase_delays.json &&) true
+	$(SHELL_ROUTES_CHANGE) constraints/shell_routes.py $(SHELL_ROUTES_BAD)/shell_routes.py
+	! $(PYTHON) scripts/check_shell_routes.py $(firstword $(SHELL_ROUTES_IMAGES))/routed.json \
+	    --routes $(SHELL_ROUTES_BAD)/shell_routes.py > $(SHELL_ROUTES_BAD)/check.log 2>&1
+	grep "lacks" $(SHELL_ROUTES_BAD)/check.log
+	@echo "shell-routes-check: PASS, $(words $(SHELL_ROUTES_IMAGES)) images carry the locked routes, a changed pip rejected"
 
 # placed shell sites of two routed images
 SHELL_COMPARE_FIRST  ?= $(FLOW)/pnr/seed$(SEED)/routed.json
@@ -64,8 +133,8 @@ $(IMAGES_OUT)/pnr/%/image.bit: $(FLOW)/synth/%.stage
 	@mkdir -p $(IMAGES_OUT)/pnr/$*
 	$(FLOW_STAGE) pnr-$*-seed$(SEED) \
 	    --inputs $(FLOW)/synth/$*.json $(FLOW_LPF) flow/pnr.sh flow/timebase_delays.py \
-	        $(wildcard constraints/shell_lock.py) \
-	    --env SHELL_LOCK --tools nextpnr-ecp5 ecppack \
+	        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
+	    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
 	    --outputs $@ $(IMAGES_OUT)/pnr/$*/routed.json \
 	    -- sh flow/pnr.sh $(FLOW)/synth/$*.json $(IMAGES_OUT)/pnr/$* $(SEED)
 

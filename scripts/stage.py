@@ -29,8 +29,10 @@ def digest(inputs, command, environment, tools):
                 hasher.update(block)
         hasher.update(b"\0")
     hasher.update("\0".join(command).encode())
+    # an unset variable and an empty one select different flows (SHELL_LOCK=)
     for name in sorted(environment):
-        hasher.update(("%s=%s\0" % (name, os.environ.get(name, ""))).encode())
+        value = os.environ.get(name)
+        hasher.update(("%s%s\0" % (name, "" if value is None else "=" + value)).encode())
     for version in tools:
         hasher.update(version.encode() + b"\0")
     return hasher.hexdigest()
