@@ -52,7 +52,6 @@ module xbar_ctrl (
     reg  [22:0] last_marker [0:7];
     wire [2:0]  source_old;
     wire [2:0]  source_new;
-    reg  [2:0]  reference;
 
     always @(posedge clk)
         if (bus_valid && bus_marker)
@@ -60,24 +59,22 @@ module xbar_ctrl (
 
     wire [22:0] marker_old       = last_marker[source_old];
     wire [22:0] marker_new       = last_marker[source_new];
-    wire [15:0] reference_slot   = last_marker[reference][22:7];
+    wire [15:0] bus_lane_slot    = last_marker[bus_lane][22:7];
 
     // -----------------------------------------------------------------------
     // Reference lane and mid-interval trigger
     // -----------------------------------------------------------------------
+    // The reference is the lowest marker-locked lane. A record is tested as
+    // the reference's own, so the lane's marker is read by bus_lane and the
+    // lock flags do not reach the memory address.
     integer   n;
 
-    always @* begin
-        reference = 3'd0;
-        for (n = 7; n >= 0; n = n - 1)
-            if (marker_locked[n])
-                reference = n[2:0];
-    end
+    wire [7:0]  lanes_below = (8'd1 << bus_lane) - 8'd1;
+    wire        is_reference = marker_locked[bus_lane] && (marker_locked & lanes_below) == 8'd0;
 
     wire [15:0] half_period = marker_period >> 1;
-    wire [15:0] middle      = reference_slot + half_period;
-    wire        at_middle   = bus_valid && marker_locked[reference]
-                           && bus_lane == reference && bus_slot == middle;
+    wire [15:0] middle      = bus_lane_slot + half_period;
+    wire        at_middle   = bus_valid && is_reference && bus_slot == middle;
 
     // -----------------------------------------------------------------------
     // Lane check, three cycles per output lane
