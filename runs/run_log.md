@@ -230,3 +230,48 @@ all 31,739 shell and carry feed cells on the same BEL. `make flash` then
 built the multiboot flash from the three routed bitstreams (passthrough
 seed 2 at 0x000000, fallback at 0x400000, generator at 0x800000, jump at
 0xFFFF00 to the fallback image), and its layout check passed.
+
+## 12 Generator image with the route lock
+
+The generator netlist of commit 9c9d787 was placed and routed again on seed 1
+with the shell lock and the new route lock (constraints/shell_routes.py,
+written from the routed passthrough run of record). The placement checksum
+was the same as in section 11, so only the routing changed. Both reference
+switch routes matched the passthrough route pip for pip.
+
+| Direction | LUT to CLKI before | Residual before | LUT to CLKI locked | Residual locked |
+|-----------|--------------------|-----------------|--------------------|-----------------|
+| ab        | 0.613              | 0.04 to 0.21    | 0.613              | 0.04 to 0.21    |
+| ba        | 1.045              | 0.47 to 0.64    | 0.613              | 0.04 to 0.21    |
+
+The routed time-base check passed in both directions and the route check
+(scripts/check_shell_routes.py) passed. core_clk moved from 79.11 to
+77.63 MHz with the new routing alone and still failed; every shell clock
+met. A first attempt stopped in the pre-route hook on a Python bindings
+error, which showed that a failing hook stops the run before a bitstream
+exists.
+
+## 13 Commit c2caaa2, seeds 1 and 2
+
+The crossbar check without inferred multipliers, the smaller capture and
+statistics units and core_regs with its decode a cycle ahead were placed and
+routed together from a clean export with the shell lock (ring engine still
+the one of commit 9c9d787). Packing gave 61,012 TRELLIS_COMB (72 %) against
+63,950 before, and synthesis 57,650 LUT4 positions.
+
+| Clock          | Seed 1 | Seed 2 |
+|----------------|--------|--------|
+| core_clk       | 80.93  | 75.41  |
+| shell.rxa_sclk | 143.72 | 143.74 |
+| shell.rxb_sclk | 150.24 | 148.54 |
+| shell.txa_sclk | 126.66 | 126.61 |
+| shell.txb_sclk | 158.30 | 158.30 |
+| usb_clk        | 128.30 | 127.89 |
+
+Neither the old crossbar evaluation nor the core_regs write decode appears
+any more. Both seeds now stop in the crossbar's mid-interval trigger of
+direction AB: from marker_in's lock state through the priority encoder of the
+reference lane into the read address of last_marker, the middle-slot adder
+and the compare, into the start of the lane check (12.36 and 13.26 ns). The
+trigger was rewritten to test each record as the reference's own, so that the
+lock flags no longer reach the memory address (commit 8388102).
