@@ -101,6 +101,9 @@ module core_regs (
     localparam [2:0] T_FILL_WORDS    = 3'd3;
     localparam [2:0] T_MARKERS_OUT   = 3'd4;
 
+    // No read ever uses a word that is written in the same cycle, so the
+    // bypass that yosys would add after the RAM output is left out.
+    (* no_rw_check *)
     reg  [31:0] file [0:511];
     wire [8:0]  file_raddr;
     reg  [5:0]  file_word;       // {direction, word kind, word slot} of file_rdata
@@ -137,19 +140,19 @@ module core_regs (
 
     reg [15:0]  lane_select;     // one-hot lane of an input or output lane register
 
-    integer d;
+    integer i, d;
 
     always @(posedge clk) begin
         xbar_status_q    <= xbar_status;
         src_q            <= lane_src;
         block_locked_q   <= block_locked;
         marker_locked_q  <= marker_locked;
-        for (d = 0; d < 2; d = d + 1)
-            if (held[d]) begin
-                xbar_status_q[11*d +: 11]  <= 11'd0;
-                src_q[24*d +: 24]          <= 24'o76543210;
-                block_locked_q[8*d +: 8]   <= 8'd0;
-                marker_locked_q[8*d +: 8]  <= 8'd0;
+        for (i = 0; i < 2; i = i + 1)
+            if (held[i]) begin
+                xbar_status_q[11*i +: 11]  <= 11'd0;
+                src_q[24*i +: 24]          <= 24'o76543210;
+                block_locked_q[8*i +: 8]   <= 8'd0;
+                marker_locked_q[8*i +: 8]  <= 8'd0;
             end
     end
 
@@ -195,6 +198,7 @@ module core_regs (
     reg [15:0]  syndrome_valid;      // written since the direction left reset
 
     reg  [6:0]  scan;            // {direction, lane, counter}
+    reg  [6:0]  scan_ahead;      // scan + 1, the counter read ahead
     reg  [1:0]  sweeping;        // first pass after a direction left reset
     reg  [13:0] sweep_origin;
     reg  [1:0]  held_q;
@@ -220,9 +224,8 @@ module core_regs (
     // The scan and a counter read share one tally mux, because the scan
     // only runs while the sequencer is idle.
     reg  [4:0]  tally_kind;      // one-hot counter of the access
-    reg         reading;         // in S_DATA, where a read takes the tally
-    wire [15:0] tally_lane = reading ? lane_select : scan_lane_hot;
-    wire [4:0]  tally_pick = reading ? tally_kind : scan_kind_hot[4:0];
+    reg  [15:0] tally_lane;      // lane_select in S_DATA of a read, else the scan lane
+    reg  [4:0]  tally_pick;
     reg  [4:0]  tally_amount;
     integer     t;
 
@@ -417,10 +420,20 @@ module core_regs (
             kind_rewrite <= start_output && start_output_reg == O_REWRITE;
             kind_mask    <= start_output && start_output_reg == O_DAMAGE_MASK;
             kind_damage  <= start_output && start_output_reg == O_DAMAGE_CTRL;
-            tally_kind   <= start_counter ? 5'd1 << start_index[2:0] : 5'd0;
-            clear_kind   <= start_clears ? 8'd1 << start_index[2:0] : 8'd0;
-            config_kind  <= start_in_file && !start_counter && start_index[7:6] == 2'b01
-                            ? 8'd1 << start_index[2:0] : 8'd0;
+            tally_kind   <= {start_output && start_output_reg == O_MARKERS,
+                             start_output && start_output_reg == O_FILL_WORDS,
+                             start_input && start_input_reg == 2'd2,
+                             start_input && start_input_reg == 2'd1,
+                             start_input && start_input_reg == I_STATUS};
+            clear_kind   <= {4'd0, start_output && start_output_reg == O_FILL_WORDS,
+                             start_input && start_input_reg == 2'd2,
+                             start_input && start_input_reg == 2'd1, 1'b0};
+            config_kind  <= start_output ? {start_output_reg == O_DAMAGE_CTRL,
+                                            start_output_reg == O_DAMAGE_MASK,
+                                            start_output_reg == O_REWRITE,
+                                            start_output_reg == 4'd6, start_output_reg == 4'd5,
+                                            start_output_reg == 4'd4, start_output_reg == 4'd3,
+                                            start_output_reg == 4'd2} : 8'd0;
             direction    <= start_dir;
             lane_select  <= start_input || start_output ? 16'd1 << start_lane : 16'd0;
             is_global    <= start_global;
@@ -469,6 +482,15 @@ module core_regs (
         if (writable && config_kind != 8'd0)
             written_ram[written_lane] <= written_now | config_kind;
 
+    // The marks are only judged in S_DATA and S_READ, where the lane stands
+    // still since S_WAIT, so they are registered with the update of the
+    // cycle before. This keeps the lane RAM and the 16-lane reduction off
+    // the path from the block RAM output.
+    reg  [7:0] written_marks;
+
+    always @(posedge clk)
+        written_marks <= held[direction] ? 8'd0 : written_now | (write_pulse ? config_kind : 8'd0);
+
     wire        word_direction = file_word[5];
     wire [1:0]  word_kind      = file_word[4:3];
     wire [2:0]  word_slot      = file_word[2:0];
@@ -482,7 +504,7 @@ module core_regs (
             word_written = next_written[word_direction];
             word_reset   = 32'h7654_3210;
         end else if (word_kind == 2'b01) begin
-            word_written = written_now[word_slot];
+            word_written = written_marks[word_slot];
             if (word_slot == C_STEP_POS || word_slot == C_RAMP_POS)
                 word_reset = 32'd132;
             else if (word_slot == C_RAMP_INTERVAL)
@@ -602,6 +624,7 @@ module core_regs (
     reg         scan_fresh;
     reg  [8:0]  scan_word;
     reg  [4:0]  scan_added;
+    reg  [31:0] scan_value;
     wire        scan_go   = state == S_IDLE && !host_now && !sched_pending && !rst;
     wire        scan_take = scan_go && scan_kind <= T_MARKERS_OUT;
     wire        step_late = arm_value[1][22:0] >= position_end;
@@ -611,24 +634,46 @@ module core_regs (
     integer     lane;
     wire [8:0]  arm_base  = arm_change ? {direction, 2'b01, out_lane, 3'd0} : {direction, index};
 
-    // one read and one write port; the scan writes only in the cycle after
-    // its read, when no access can be in its write cycle
-    assign file_raddr = scan_go           ? {scan[6], 2'b10, scan[5:0]}
-                      : state == S_READ   ? arm_base + {6'd0, reads} + 9'd1
-                      : state == S_WAIT && arming ? arm_base
-                      : {direction, index};
-    assign file_we    = scan_write || (state == S_WAIT && writable && in_file && (clears || !is_counter));
+    // One read and one write port. The read port fetches the counter of the
+    // next scan step a cycle ahead whenever no access reads, so the RAM word
+    // is in scan_value, away from the block RAM output, when the scan adds.
+    // Scan writes fall in S_IDLE, the cycle after their step, and an access
+    // writes in S_DATA, after its own read in S_WAIT. Nothing therefore
+    // writes a counter between its early read and its write-back. The early
+    // read in S_DATA can meet a clear of the same counter, but S_ANSWER
+    // reads that counter again before the scan resumes.
+    wire [6:0]  scan_read = scan_go ? scan_ahead : scan;
+    reg         file_write;
+
+    // The tally selects are registered from the next state of the sequencer
+    // and of the scan, so the tally mux starts at a flip-flop.
+    wire        reading_next = state == S_WAIT && !aux_hit && mapped && !arming && !rst;
+
+    always @(posedge clk) begin
+        tally_lane <= rst          ? 16'd1
+                    : reading_next ? lane_select
+                    : scan_go && scan_kind_hot[7] ? {scan_lane_hot[14:0], scan_lane_hot[15]}
+                    : scan_lane_hot;
+        tally_pick <= rst          ? 5'd1
+                    : reading_next ? tally_kind
+                    : scan_go      ? {scan_kind_hot[3:0], scan_kind_hot[7]}
+                    : scan_kind_hot[4:0];
+    end
+
+    assign file_raddr = state == S_READ ? arm_base + {6'd0, reads} + 9'd1
+                      : state == S_WAIT ? (arming ? arm_base : {direction, index})
+                      : {scan_read[6], 2'b10, scan_read[5:0]};
+    assign file_we    = scan_write || file_write;
     assign file_waddr = scan_write ? scan_word : {direction, index};
-    // The block RAM output goes straight into the carry chain. A fresh
-    // counter takes the tally alone, selected after the chain.
-    wire [31:0] scan_sum  = file_rdata + {27'd0, scan_added};
+
+    // a fresh counter takes the tally alone, selected after the chain
+    wire [31:0] scan_sum  = scan_value + {27'd0, scan_added};
     assign file_wdata = scan_write ? (scan_fresh ? {27'd0, scan_added} : scan_sum)
                       : is_counter ? 32'd0 : access_data & width_mask;
 
     always @(posedge clk) begin
         ack          <= 1'b0;
         aux_req      <= 1'b0;
-        reading      <= 1'b0;
         sched_done   <= 1'b0;
         sched_lost   <= 1'b0;
         xbar_arm     <= 2'd0;
@@ -639,10 +684,14 @@ module core_regs (
         damage_arm   <= 16'd0;
         held_q       <= held;
 
-        // scan: read one counter, write it back with its tally
+        file_write <= state == S_WAIT && writable && in_file && (clears || !is_counter);
+
+        // scan: take the counter read ahead, write it back with its tally
         scan_write <= scan_take && !held[scan[6]];
+        scan_value <= file_rdata;
         if (scan_go) begin
-            scan          <= scan + 7'd1;
+            scan          <= scan_ahead;
+            scan_ahead    <= scan_ahead + 7'd1;
             scan_kind_hot <= {scan_kind_hot[6:0], scan_kind_hot[7]};
             if (scan_kind_hot[7])
                 scan_lane_hot <= {scan_lane_hot[14:0], scan_lane_hot[15]};
@@ -656,7 +705,7 @@ module core_regs (
             end else if (held_q[side]) begin
                 sweeping[side]            <= 1'b1;
                 sweep_origin[7*side +: 7] <= scan;
-            end else if (scan_go && scan + 7'd1 == sweep_origin[7*side +: 7]) begin
+            end else if (scan_go && scan_ahead == sweep_origin[7*side +: 7]) begin
                 sweeping[side] <= 1'b0;
             end
         end
@@ -711,7 +760,6 @@ module core_regs (
 
             S_WAIT: begin
                 state <= aux_hit ? S_AUX : !mapped ? S_ANSWER : arming ? S_READ : S_DATA;
-                reading <= !aux_hit && mapped && !arming;
                 reads <= 3'd0;
                 aux_req   <= aux_hit;
                 aux_we    <= access_we;
@@ -811,7 +859,7 @@ module core_regs (
         if (rst) begin
             state         <= S_IDLE;
             scan          <= 7'd0;
-            reading       <= 1'b0;
+            scan_ahead    <= 7'd1;
             scan_lane_hot <= 16'd1;
             scan_kind_hot <= 8'd1;
             scan_write    <= 1'b0;

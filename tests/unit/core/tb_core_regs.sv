@@ -421,6 +421,43 @@ module tb_core_regs;
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Counter reads at every scan position
+    // -----------------------------------------------------------------------
+    // The scan position is sampled from the design in the cycle of each
+    // request, so the test can show that every position was met.
+    reg [127:0] scan_seen;
+    reg         scan_probe = 1'b0;
+
+    always @(posedge clk)
+        if (scan_probe && req)
+            scan_seen[dut.scan] <= 1'b1;
+
+    task automatic read_every_phase;
+        integer gap, misses;
+        begin
+            scan_seen  = 128'd0;
+            scan_probe = 1'b1;
+            gap = 0;
+            while (scan_seen != {128{1'b1}} && gap < 600) begin
+                @(negedge clk);
+                word_fill[2] = 1'b1;
+                expected_count[5*2 + 3] = expected_count[5*2 + 3] + 1;
+                @(negedge clk);
+                word_fill[2] = 1'b0;
+                repeat (gap % 5) @(negedge clk);
+                expect_read(16'h1430 + 16'(64 * 2), 32'(expected_count[5*2 + 3]));
+                gap = gap + 1;
+            end
+            scan_probe = 1'b0;
+            misses = 128 - $countones(scan_seen);
+            if (misses != 0) begin
+                $display("FAIL counter reads met %0d scan positions of 128", 128 - misses);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     task automatic check_counters;
         integer lane;
         reg [31:0] value;
@@ -729,6 +766,10 @@ module tb_core_regs;
             stress_counters(300);
             check_counters;
         end
+
+        // a counter read right behind the scan step of that counter
+        read_every_phase;
+        check_counters;
         $display("longest access %0d cycles", longest);
 
         if (errors == 0)
