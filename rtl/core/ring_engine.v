@@ -59,7 +59,7 @@ module ring_engine #(
     localparam EW = 12;
 
     // one loop index per always block
-    integer ni, nj, nw, nx, ns, na, nd, nh, nf, nb, nq, nc, nl, nr, ng;
+    integer ni, nj, nw, nx, na, nd, nh, nf, nb, nq, nc, nl, nr, ng;
 
     // ------------------------------------------------------------------------
     // Writer
@@ -212,13 +212,8 @@ module ring_engine #(
     // slot s has been at the memory for TICK_DELAY cycles. A tick waits for
     // the second reads of the one before it.
     wire [7:0]  two_reads;
+    wire [7:0]  two_reads_next;
     reg  [3:0]  seconds_now;
-
-    always @* begin
-        seconds_now = 4'd0;
-        for (ns = 0; ns < 8; ns = ns + 1)
-            seconds_now = seconds_now + {3'd0, two_reads[ns]};
-    end
 
     reg [TICK_DELAY-1:0] due_pipe;
     reg [15:0]           due_slot;
@@ -228,6 +223,18 @@ module ring_engine #(
     reg                  started;
     reg [7:0]            lane_start;
     reg [15:0]           tick_m;
+
+    // The count of second reads is kept as a register beside the lanes'
+    // flags, because a sum over the flags lay on the issue path. Starts are
+    // one-hot, so one flag changes per cycle.
+    wire        second_gained = (lane_start & two_reads_next) != 8'd0;
+    wire        second_lost   = (lane_start & two_reads) != 8'd0;
+
+    always @(posedge clk)
+        if (rst)
+            seconds_now <= 4'd0;
+        else
+            seconds_now <= seconds_now + {3'd0, second_gained} - {3'd0, second_lost};
 
     wire        due        = due_pipe[TICK_DELAY-2];
 
@@ -239,18 +246,20 @@ module ring_engine #(
     // room is registered from the count of second reads one cycle before, so
     // every second read counted costs one cycle more than it needs.
     reg         room;
+    // issue_early equals issue outside reset, and the tick counters take it
+    // so that the issue terms stay off the room path.
+    reg         issue_early;
     wire        issue      = (owed != 3'd0 || due) && room;
     wire [15:0] issue_slot = started ? next_slot : due_slot;
-    wire [4:0]  since_next = issue ? 5'd1 : since == 5'd31 ? since : since + 5'd1;
+    wire [4:0]  since_next = issue_early ? 5'd1 : since == 5'd31 ? since : since + 5'd1;
 
     // The issue of the next cycle is also formed a cycle early, as a
     // register, for the reads two starts ahead.
     wire [TICK_DELAY-1:0] due_pipe_next  = {due_pipe[TICK_DELAY-2:0], bus_valid && bus_lane == 3'd7};
-    wire [2:0]            owed_next      = owed + {2'd0, due} - {2'd0, issue};
+    wire [2:0]            owed_next      = owed + {2'd0, due} - {2'd0, issue_early};
     wire                  room_next      = since_next >= 5'(TICK_SPACING) &&
                                            since_next >= 5'd9 + {1'b0, seconds_now} &&
                                            (!tick_second || since_next >= 5'd16);
-    reg                   issue_early;
 
     always @(posedge clk)
         issue_early <= !rst && (owed_next != 3'd0 || due_pipe_next[TICK_DELAY-2]) && room_next;
@@ -290,7 +299,6 @@ module ring_engine #(
     reg  [6:0]    search_offset;
     reg  [2:0]    search_lane;
     wire [8:0]    hit_ahead, hit_ahead_word;
-    reg  [1:0]    search_m;
     reg  [7:0]    offset_load;
     wire [127:0]  ctl_quot;
     wire [55:0]   ctl_rem;
@@ -697,14 +705,24 @@ module ring_engine #(
     // before, so the lane two starts ahead is known, except that lane 0 is
     // taken whenever no later lane can be.
     reg  [2:0]    start_after;
-    wire [7:0]    start_next = rst ? 8'd0 : {lane_start[6:0], issue_early};
-    wire [2:0]    two_ahead  = issue_early ? 3'd1 :
-                               lane_start[6:0] != 7'd0 ? start_after + 3'd1 : 3'd0;
-    wire [7:0]    two_hot    = 8'd1 << two_ahead;
-    wire [2:0]    start_lane = start_after - 3'd1;
+    wire [7:0]    start_next  = rst ? 8'd0 : {lane_start[6:0], issue_early};
+    wire [2:0]    after_next  = issue_early ? 3'd1 : start_after + 3'd1;
+    wire [2:0]    start_lane  = start_after - 3'd1;
 
-    always @(posedge clk)
-        start_after <= issue_early ? 3'd1 : start_after + 3'd1;
+    // The lane that follows a start is registered a cycle early, so that
+    // only issue_early lies before the lane selects.
+    reg  [2:0]    follow_lane;
+    reg  [7:0]    follow_hot;
+    wire [2:0]    follow_next = start_next[6:0] != 7'd0 ? after_next + 3'd1 : 3'd0;
+
+    always @(posedge clk) begin
+        start_after <= after_next;
+        follow_lane <= follow_next;
+        follow_hot  <= 8'd1 << follow_next;
+    end
+
+    wire [2:0]    two_ahead   = issue_early ? 3'd1 : follow_lane;
+    wire [7:0]    two_hot     = issue_early ? 8'd2 : follow_hot;
 
     // D of every lane, for the distance to its ramp target
     (* ram_style = "distributed" *)
@@ -813,9 +831,10 @@ module ring_engine #(
 
     assign start_gap = ctl_ramp_next != 8'd0 ? gap_plus : gap_minus;
 
-    assign two_reads   = ctl_change & ~ctl_ramp;
-    assign tick_second = two_reads != 8'd0 || sw_split_any || second_pending;
-    assign change_done = ctl_done | goal_done;
+    assign two_reads      = ctl_change & ~ctl_ramp;
+    assign two_reads_next = ctl_now & ~ctl_zero & ~ctl_ramp_kind & {8{!start_last}};
+    assign tick_second    = seconds_now != 4'd0 || sw_split_any || second_pending;
+    assign change_done    = ctl_done | goal_done;
 
     // ------------------------------------------------------------------------
     // Reader pipeline
@@ -1602,7 +1621,6 @@ module ring_engine #(
         search_hit_r  <= look10 && (start_zero || start_high) ? 8'd1 << lane10 : 8'd0;
         search_lane   <= lane10;
         search_offset <= start_zero ? 7'd0 : 7'd66 - r_a10;
-        search_m      <= m10[1:0];
         if (rst)
             last_known <= 8'd0;
         else if (v9 && !b9)
@@ -1617,8 +1635,17 @@ module ring_engine #(
     reg  [1:0]    word_m_last [0:7];
     reg  [8:0]    hit_back, hit_back_word, hit_back_two;
 
-    wire [1:0]    hit_m_now = lane_start[search_lane] ? tick_m[1:0] : word_m_last[search_lane];
-    wire [1:0]    hit_since = hit_m_now - search_m;
+    // The lane's last word as it stands one cycle on is looked up from
+    // lane10 a cycle before search_lane, so the lane multiplexer is off the
+    // subtract. tick_m moves with issue_early and lane_start with start_next.
+    wire [1:0]    tick_m_next   = issue_early ? issue_slot[1:0] : tick_m[1:0];
+    wire [1:0]    word_m_now10  = lane_start[lane10] ? tick_m[1:0] : word_m_last[lane10];
+    wire [1:0]    word_m_next10 = start_next[lane10] ? tick_m_next : word_m_now10;
+    reg  [1:0]    hit_since;
+
+    always @(posedge clk)
+        hit_since <= word_m_next10 - m10[1:0];
+
     wire [8:0]    hit_taken = hit_since == 2'd0 ? 9'd0 : hit_since == 2'd1 ? 9'd66 : 9'd132;
     wire [8:0]    hit_word  = hit_since == 2'd0 ? 9'd66 : hit_since == 2'd1 ? 9'd132 : 9'd198;
     wire [8:0]    hit_two   = hit_since == 2'd0 ? 9'd132 : hit_since == 2'd1 ? 9'd198 : 9'd264;
