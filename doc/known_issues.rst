@@ -230,6 +230,59 @@ test, and are not fixed.
        aux decode of the passthrough core (about 110 lines, the largest pair
        that the duplicates listing shows). A shared body, as the device tops
        have, is not made yet.
+   * - K-47
+     - The ring engine's shared step, ramp and search unit serves the lane
+       that starts two cycles ahead. It relies on lane starts at least 9
+       cycles apart, on D, L + D + O and the target being steady for 3 cycles
+       before a change, and on a switch's source and offset being steady from
+       the marker found to the commit. A change of the tick spacing or of the
+       reader pipeline can break these without a test failing. The unit was
+       compared with the per-lane controls it replaced by a random
+       equivalence bench (23 seeds of 200,000 cycles, no mismatch, and 10
+       more seeds after the timing changes), which needs the old sources and
+       is not in the repository. That bench missed a planted fault in the
+       hit distance for the case where the hit's lane starts again in the
+       next cycle, so that branch has no evidence. The count of second reads
+       is a register that must equal the number of lanes with a second read.
+       It holds while at most one lane starts per cycle, and nothing in the
+       RTL asserts it.
+   * - K-48
+     - The crossbar check takes the skew from the sources sampled in its
+       first cycle but the offset and flags from its second, so a switch
+       that completes between the two mixes old and new state. Its timing
+       relies on yosys keeping three candidate outcome registers marked
+       keep.
+   * - K-49
+     - stats_counters and core_regs assume that two counter reads never
+       come back to back, and the capture unit's read address assumes that
+       the trigger group and lane are written together. Both hold by
+       construction of the register bus and are not checked.
+   * - K-50
+     - core_regs: the read data on the acknowledge of a write is now 0 for
+       arming writes and the old word otherwise (the shell returns 0 for
+       every write, so the host sees no change), the sticky refused bits are
+       set one cycle after the arm, and a counter's swept comparison at a
+       direction's release edge has no test of its own. The counter RAM is
+       marked no_rw_check because no read that is used meets a write. One
+       read still can (the scan's early read in S_DATA against a clear of the
+       same counter), and its value is dropped because S_ANSWER reads again.
+       Nothing asserts this. The written-marks term that keeps the read data
+       of a write acknowledge unchanged is not tested, and the scan test of
+       tb_core_regs reads the design's scan register by name.
+   * - K-51
+     - The output engine's equivalence bench leaves bip_error_sent
+       unconnected and generates only r up to 65 and change bits 1 to 65,
+       and its coverage check fails with older Verilator releases. The
+       output engine reaches 148.8 to 157.6 MHz alone, but a smaller version
+       (4,012 positions against 4,165) fell to 134.0 MHz and was not taken.
+   * - K-52
+     - The route lock pins only the two nets from the reference switch LUTs
+       to CLKI. The phase sample route and the capture data routes of the
+       time-base hop stay free (phase sample distance 1.46 ns in the
+       passthrough image and 1.23 ns in the generator image, direction AB),
+       and the global branch to the switch LUT is not pinned. The lock must
+       be written again whenever the shell lock moves a switch LUT or PLL,
+       and the route check is a target of its own, not a step of flow/pnr.sh.
 
 1.3 Parts Not Built
 --------------------------------------------------------------------------------
