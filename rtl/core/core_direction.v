@@ -314,12 +314,19 @@ module core_direction #(
         .word_fill      (word_has_fill)
     );
 
+    // The fill flag comes out of the ring engine's last merge stage without
+    // a register and runs to the counters of both units, so it is registered
+    // here. A fill word is counted one cycle later.
+    reg  [7:0]   word_fill_q;
     genvar j;
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_fill
-            assign word_fill[j] = word_valid && word_has_fill && word_lane == j[2:0];
+            always @(posedge clk)
+                word_fill_q[j] <= !rst && word_valid && word_has_fill && word_lane == j[2:0];
         end
     endgenerate
+
+    assign word_fill = word_fill_q;
 
     // -----------------------------------------------------------------------
     // Output marker engine
