@@ -275,3 +275,27 @@ reference lane into the read address of last_marker, the middle-slot adder
 and the compare, into the start of the lane check (12.36 and 13.26 ns). The
 trigger was rewritten to test each record as the reference's own, so that the
 lock flags no longer reach the memory address (commit 8388102).
+
+## 14 Commit 8388102, seeds 1 and 2
+
+The first shared ring engine (commit 12ed0a7) and the crossbar's new
+mid-interval trigger were placed and routed from a clean export, with the
+shell lock and, for the first time in the passthrough image, the route lock.
+Packing gave 57,046 TRELLIS_COMB (68 %), within the 58,500 of the area
+target, and synthesis 53,948 LUT4 positions and 113 EBR.
+
+| Clock          | Seed 1 | Seed 2 |
+|----------------|--------|--------|
+| core_clk       | 86.52  | 85.52  |
+| shell.rxa_sclk | 143.72 | 147.21 |
+| shell.rxb_sclk | 145.88 | 147.60 |
+| shell.txa_sclk | 127.10 | 126.68 |
+| shell.txb_sclk | 158.93 | 164.83 |
+| usb_clk        | 129.22 | 125.60 |
+
+Both routes from the reference switches to CLKI were 0.613 ns, and the
+time-base check passed in both directions on both seeds. The crossbar no
+longer limits core_clk. Both seeds stop on the ring engine's word fill flag,
+which leaves the merge stage without a register and crosses the die into the
+FILL_WORDS tallies of core_regs (11.56 and 11.69 ns, one route of 3.2 ns).
+The flag is now registered in core_direction (commit ca09b38).
