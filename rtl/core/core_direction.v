@@ -314,22 +314,8 @@ module core_direction #(
         .word_fill      (word_has_fill)
     );
 
-    // The fill flag comes out of the ring engine's last merge stage without
-    // a register and runs to the counters of both units, so it is registered
-    // here. A fill word is counted one cycle later.
-    reg  [7:0]   word_fill_q;
-    genvar j;
-    generate
-        for (j = 0; j < 8; j = j + 1) begin : g_fill
-            always @(posedge clk)
-                word_fill_q[j] <= !rst && word_valid && word_has_fill && word_lane == j[2:0];
-        end
-    endgenerate
-
-    assign word_fill = word_fill_q;
-
     // -----------------------------------------------------------------------
-    // Output marker engine
+    // Word stage and fill flags
     // -----------------------------------------------------------------------
     // The ring engine's word leaves without a register, so it is registered
     // here before the engine's lane select.
@@ -347,6 +333,23 @@ module core_direction #(
         word_meta_q  <= word_meta;
     end
 
+    // The ring engine gives the fill flag one cycle after its word, and the
+    // flag runs to the counters of both units, so it is registered here. A
+    // fill word is counted two cycles after it leaves the engine.
+    reg  [7:0]   word_fill_q;
+    genvar j;
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_fill
+            always @(posedge clk)
+                word_fill_q[j] <= !rst && word_valid_q && word_has_fill && word_lane_q == j[2:0];
+        end
+    endgenerate
+
+    assign word_fill = word_fill_q;
+
+    // -----------------------------------------------------------------------
+    // Output marker engine
+    // -----------------------------------------------------------------------
     wire         edited_valid;
     wire [2:0]   edited_lane;
     wire [15:0]  edited_slot;

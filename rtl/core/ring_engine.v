@@ -1728,22 +1728,38 @@ module ring_engine #(
     wire          change    = b11 || (single11 && change11);
     wire [65:0]   from_b    = from_b11;
 
-    wire [6:0]    r_a       = meta_a[6:0];
-    wire [6:0]    r_b       = meta_b[6:0];
-    wire [6:0]    end_a     = change ? bit11 : 7'd66;
-    wire [7:0]    reach_a   = {1'b0, r_a} + {1'b0, end_a};
-    wire [7:0]    reach_b   = {1'b0, r_b} + {1'b0, bit11};
-    wire          fill_a    = meta_a[25] || (reach_a > 8'd66 && r_a != 7'd0 && meta_a[26]);
-    wire          fill_b    = change && ((reach_b < 8'd66 && meta_b[25]) ||
-                                         (r_b != 7'd0 && meta_b[26]));
-
     always @* begin
         word_valid = !rst && v11 && (b11 || !two11);
         word_lane  = lane11;
         word_slot  = m11;
         word_data  = (bits_a & ~from_b) | (bits_b & from_b);
         word_meta  = {change ? bit11 : 7'd0, change, change ? meta_b : meta_a, meta_a};
-        word_fill  = fill_a || fill_b;
     end
+
+    // Fill flag of the word, one cycle after the word. Its inputs are
+    // registered first, because the flag crosses the die to the counters.
+    reg  [8:0]    fill_meta_a;
+    reg  [8:0]    fill_meta_b;
+    reg           fill_change;
+    reg  [6:0]    fill_bit;
+
+    always @(posedge clk) begin
+        fill_meta_a <= {meta_a[26:25], meta_a[6:0]};
+        fill_meta_b <= {meta_b[26:25], meta_b[6:0]};
+        fill_change <= change;
+        fill_bit    <= bit11;
+    end
+
+    wire [6:0]    r_a       = fill_meta_a[6:0];
+    wire [6:0]    r_b       = fill_meta_b[6:0];
+    wire [6:0]    end_a     = fill_change ? fill_bit : 7'd66;
+    wire [7:0]    reach_a   = {1'b0, r_a} + {1'b0, end_a};
+    wire [7:0]    reach_b   = {1'b0, r_b} + {1'b0, fill_bit};
+    wire          fill_a    = fill_meta_a[7] || (reach_a > 8'd66 && r_a != 7'd0 && fill_meta_a[8]);
+    wire          fill_b    = fill_change && ((reach_b < 8'd66 && fill_meta_b[7]) ||
+                                              (r_b != 7'd0 && fill_meta_b[8]));
+
+    always @*
+        word_fill = fill_a || fill_b;
 
 endmodule
