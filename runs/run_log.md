@@ -299,3 +299,30 @@ longer limits core_clk. Both seeds stop on the ring engine's word fill flag,
 which leaves the merge stage without a register and crosses the die into the
 FILL_WORDS tallies of core_regs (11.56 and 11.69 ns, one route of 3.2 ns).
 The flag is now registered in core_direction (commit ca09b38).
+
+## 15 Commit ca09b38, seeds 1 and 2, and its generator image
+
+With the second ring engine change (146.3, 142.4 and 144.4 MHz alone) and
+the fill flag registered in core_direction, both seeds packed to 57,040
+TRELLIS_COMB (68 %). Every shell clock met, and the time-base check passed in
+both directions on both seeds with both switch routes at 0.613 ns.
+
+| Clock          | Seed 1 | Seed 2 | Generator, seed 1 |
+|----------------|--------|--------|-------------------|
+| core_clk       | 85.35  | 86.36  | 70.19             |
+| shell.rxa_sclk | 144.45 | 143.47 | 147.23            |
+| shell.rxb_sclk | 148.39 | 144.07 | 145.73            |
+| shell.txa_sclk | 128.44 | 126.63 | 126.63            |
+| shell.txb_sclk | 158.18 | 156.99 | 159.24            |
+| usb_clk        | 125.13 | 126.52 | 126.63            |
+
+All three runs still stop on the fill flag, now on its way from the ring
+engine's merge stage to the new register: the first read's meta from LUT
+RAM, the reach adder and its compares, and a route of 1.6 to 3.1 ns across
+the die (11.72 and 11.58 ns, 13.95 ns in the generator image). The register
+alone did not help, because its flip-flops were placed beside the counters,
+not beside the engine. The engine now registers the flag's inputs and forms
+the flag a cycle later (commit 79ca2be). In the generator image the route
+lock held both switch routes at 0.613 ns, the residual was 0.04 to 0.21 ns in
+both directions, and the shell compare against seed 2 held all 31,739 shell
+and carry feed cells on the same BEL.
