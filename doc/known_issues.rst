@@ -57,15 +57,6 @@ The targets below are not met.
        Log, section 10); their paths are the same crossbar evaluation, in
        direction BA, and the core_regs write decode into the DAMAGE_MASK
        flip-flops of both directions.
-   * - K-3
-     - Reference residual of the time-base hop within 0.25 ns
-     - Not met in every run. With the shell lock the switch LUT sits on one
-       site in every image, but its route to CLKI is not fixed: 0.613 ns in
-       both directions of the locked passthrough runs (Run Log, section 9,
-       and runs/passthrough_seed2.md), and
-       1.045 ns in direction BA of the generator image (residual 0.47 to
-       0.64 ns, runs/generator_seed1.md). The route must be pinned as well,
-       for example by binding its pips before routing.
 
 1.2 Weaknesses
 --------------------------------------------------------------------------------
@@ -361,6 +352,12 @@ by the runs and tests named.
 
    * - ID
      - Closed by
+   * - K-3
+     - The route lock (constraints/shell_routes.py, bound by flow/pnr.sh
+       before routing) holds both reference switch routes at 0.613 ns in
+       every image. The residual was 0.04 to 0.21 ns in both directions of
+       the generator image (Run Log, sections 12 and 15) and of every
+       passthrough run since (sections 14 and 15 and the run of record).
    * - K-4
      - flow/pnr.sh packs the bitstream when nextpnr fails on timing alone and
        keeps the failing status (flow-selftest, 8 cases with stand-in tools).

@@ -333,15 +333,23 @@ module core_direction #(
         word_meta_q  <= word_meta;
     end
 
-    // The ring engine gives the fill flag one cycle after its word, and the
+    // The ring engine gives the fill flag two cycles after its word, and the
     // flag runs to the counters of both units, so it is registered here. A
-    // fill word is counted two cycles after it leaves the engine.
+    // fill word is counted three cycles after it leaves the engine.
+    reg          word_valid_late;
+    reg  [2:0]   word_lane_late;
     reg  [7:0]   word_fill_q;
+
+    always @(posedge clk) begin
+        word_valid_late <= !rst && word_valid_q;
+        word_lane_late  <= word_lane_q;
+    end
+
     genvar j;
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_fill
             always @(posedge clk)
-                word_fill_q[j] <= !rst && word_valid_q && word_has_fill && word_lane_q == j[2:0];
+                word_fill_q[j] <= !rst && word_valid_late && word_has_fill && word_lane_late == j[2:0];
         end
     endgenerate
 

@@ -73,6 +73,20 @@ module marker_in (
     reg        s1_match;
     reg [7:0]  s1_bip;
 
+    reg [15:0] lock_state;
+    reg [127:0] expect_slot;
+    reg [15:0] miss_count;
+    reg [63:0] bip_acc;
+
+    // The lane's state is read with the record, a cycle before its update.
+    // That is exact because one lane's records are at least eight cycles
+    // apart, which the assertion below checks in simulation.
+    reg [1:0]  s1_state;
+    reg [15:0] s1_expect;
+    reg [1:0]  s1_misses;
+    reg [7:0]  s1_bip_acc;
+    reg        s1_at_expect;
+
     always @(posedge clk) begin
         s1_lane   <= rec_lane;
         s1_slot   <= rec_slot;
@@ -81,6 +95,11 @@ module marker_in (
         s1_block  <= rec_block;
         s1_match  <= rec_match;
         s1_bip    <= block_bip(rec_block);
+        s1_state     <= lock_state[2*rec_lane +: 2];
+        s1_expect    <= expect_slot[16*rec_lane +: 16];
+        s1_misses    <= miss_count[2*rec_lane +: 2];
+        s1_bip_acc   <= bip_acc[8*rec_lane +: 8];
+        s1_at_expect <= rec_slot == expect_slot[16*rec_lane +: 16];
         if (rst)
             s1_valid <= 1'b0;
         else
@@ -90,16 +109,17 @@ module marker_in (
     // -----------------------------------------------------------------------
     // Lane state
     // -----------------------------------------------------------------------
-    reg [15:0] lock_state;
-    reg [127:0] expect_slot;
-    reg [15:0] miss_count;
-    reg [63:0] bip_acc;
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && rec_valid && s1_valid && rec_lane == s1_lane)
+            $error("marker_in: two records of lane %0d in consecutive cycles", rec_lane);
+`endif
 
-    wire [1:0]  state_now  = lock_state[2*s1_lane +: 2];
-    wire [15:0] expect_now = expect_slot[16*s1_lane +: 16];
-    wire [1:0]  misses_now = miss_count[2*s1_lane +: 2];
-    wire [7:0]  bip_now    = bip_acc[8*s1_lane +: 8];
-    wire        at_expect  = s1_slot == expect_now;
+    wire [1:0]  state_now  = s1_state;
+    wire [15:0] expect_now = s1_expect;
+    wire [1:0]  misses_now = s1_misses;
+    wire [7:0]  bip_now    = s1_bip_acc;
+    wire        at_expect  = s1_at_expect;
     wire [15:0] expect_new = s1_slot + marker_period;
     wire [7:0]  syndrome   = s1_block[33:26] ^ bip_now;
 

@@ -1736,8 +1736,8 @@ module ring_engine #(
         word_meta  = {change ? bit11 : 7'd0, change, change ? meta_b : meta_a, meta_a};
     end
 
-    // Fill flag of the word, one cycle after the word. Its inputs are
-    // registered first, because the flag crosses the die to the counters.
+    // Fill flag of the word, two cycles after the word. Its inputs and the
+    // flag are registered, because the flag crosses the die to the counters.
     reg  [8:0]    fill_meta_a;
     reg  [8:0]    fill_meta_b;
     reg           fill_change;
@@ -1759,7 +1759,7 @@ module ring_engine #(
     wire          fill_b    = fill_change && ((reach_b < 8'd66 && fill_meta_b[7]) ||
                                               (r_b != 7'd0 && fill_meta_b[8]));
 
-    always @*
-        word_fill = fill_a || fill_b;
+    always @(posedge clk)
+        word_fill <= fill_a || fill_b;
 
 endmodule
