@@ -326,3 +326,27 @@ the flag a cycle later (commit 79ca2be). In the generator image the route
 lock held both switch routes at 0.613 ns, the residual was 0.04 to 0.21 ns in
 both directions, and the shell compare against seed 2 held all 31,739 shell
 and carry feed cells on the same BEL.
+
+## 16 Commit 79ca2be, seeds 1 and 2
+
+With the fill flag formed a cycle after the word from registered inputs,
+synthesis gave 53,972 LUT4 positions and 113 EBR and packing 57,070
+TRELLIS_COMB (68 %). Every shell clock met, the time-base check passed in
+both directions on both seeds, and both switch routes held the route lock.
+
+| Clock          | Seed 1 | Seed 2 |
+|----------------|--------|--------|
+| core_clk       | 90.15  | 88.44  |
+| shell.rxa_sclk | 144.93 | 144.22 |
+| shell.rxb_sclk | 149.43 | 149.14 |
+| shell.txa_sclk | 126.61 | 126.63 |
+| shell.txb_sclk | 164.64 | 164.80 |
+| usb_clk        | 125.45 | 125.25 |
+
+Seed 1 stops in marker_in of direction AB: the lane's expected marker slot
+through the lane multiplexer, the slot compare and the lock state update
+into the BIP accumulator (11.09 ns, 9 LUT levels). Seed 2 stops on the fill
+flag again, now from its registered inputs through the reach adder to the
+register in core_direction, with a route of 3.42 ns (11.31 ns). marker_in
+now reads a lane's state with the record, a cycle before the update, and the
+ring engine registers the fill flag itself (commit 4b0986e).
