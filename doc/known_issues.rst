@@ -23,40 +23,32 @@ The targets below are not met.
      - Best figure and what limits it
    * - K-1
      - About 46,000 LUT and 124 EBR for the passthrough image (the
-       customer's estimate), and at most 70 % of the logic cells (58,500
-       TRELLIS_COMB) with the capture units and the statistics unit in
-     - Not met. The passthrough image with the shared ring memory, reader and
-       output marker engine per direction, both capture units and the
-       statistics unit synthesizes to 60,416 LUT4 positions and 113 EBR and
-       packs to 63,950 TRELLIS_COMB of 83,640 (76 %) on the run of record
-       (runs/passthrough_seed2.md), against 72,989 positions and 95 % before
-       without capture and statistics. The EBR figure meets 124. The largest units against their
-       estimates are the skew rings (18,816 positions against 12,800: per
-       direction a reader core of 5,217, eight step and ramp controls of 318
-       and a 760-position shifter), the crossbar (5,504 against 2,400: eight
-       switch watchers of 161 and the evaluation of xbar_ctrl per direction)
-       and core_regs (3,400 against a share of 1,800). The next step is to
-       time-multiplex the per-lane step, ramp and switch state into the
-       reader pipeline with LUT RAM, which the ring engine's own figures put
-       at about 3,500 positions.
+       customer's estimate)
+     - Not met for the LUT figure. The passthrough image with both capture
+       units and the statistics unit synthesizes to 53,784 LUT4
+       positions and 113 EBR and packs to 56,882 TRELLIS_COMB
+       (68 %), so the 70 % limit (58,500) that the die crossing at 100 MHz
+       needs is met (runs/passthrough_seed1.md). The units furthest above their
+       estimates are the crossbar (5,020 positions against 2,400, with the
+       eight switch watchers per direction not yet shared), the skew rings
+       (15,150 against 12,800, with a 760-position shifter per direction),
+       the host bridge and registers (3,136 against 1,800) and the transmit
+       side of the shell (7,002 against 5,600). The marker engines (9,286
+       against 9,600) and the statistics unit (3,409 against 4,000) are
+       within theirs. The EBR figure meets 124.
    * - K-2
      - Every clock met with real I/O
-     - Not met. Every shell clock met in the locked passthrough and generator
-       images (rx_sclk 140.6 to 149.3 MHz, tx_sclk 126.3 to 164.9 MHz, usb_clk
-       128.2 MHz; Run Log, section 9), but core_clk reached 68.8 MHz in the
-       passthrough image and 79.1 MHz in the generator image against 100
-       (63.9 and 58.2 MHz on seeds 1 and 2 of section 8). The output marker
-       engine no longer limits it. The paths found were the core_regs read
-       (decode, tally and a 32-bit add in one cycle, now split), the core
-       reset fanning out across the die (now one registered copy per
-       consumer) and, in the generator image, the crossbar evaluation from
-       the lane index through the offset and window arithmetic into
-       switch_offset (12.6 ns), which needs a pipeline stage. txa_sclk missed
-       by 0.07 ns on one unlocked seed. The locked runs of commit 9c9d787, with the reset copies, reached
-       75.1 and 79.8 MHz on seeds 1 and 2 with every shell clock met (Run
-       Log, section 10); their paths are the same crossbar evaluation, in
-       direction BA, and the core_regs write decode into the DAMAGE_MASK
-       flip-flops of both directions.
+     - Not met for core_clk. Every shell clock met on every locked run
+       (rx_sclk 143.5 to 151.4 MHz, tx_sclk 126.6 to 164.8 MHz, usb_clk
+       125.1 to 129.2 MHz; Run Log, sections 13 to 17). core_clk rose from
+       79.8 MHz (commit 9c9d787) through 80.9, 86.5, 86.4, 90.2 and 92.5 MHz
+       as each limiting path was found and fixed (Run Log, sections 13 to 17):
+       the crossbar evaluation, the core_regs write decode, the crossbar's
+       mid-interval trigger, the ring engine's fill flag and marker_in's lane
+       state. The run of record, commit 4b0986e seed 1 with the shell and route locks, reached 92.5 MHz (runs/passthrough_seed1.md), limited by the crossbar's mid-interval trigger from marker_in's bus lane through the last_marker read, the middle-slot adder and compare into the start of the lane check, whose flip-flops sit far apart (10.81 ns). Registering the trigger would start the check one cycle later and needs the arm-window sweep again. Every core unit timed alone reaches 133 MHz
+       (runs/core-units-ooc.md, marker_in not timed alone), so the remaining
+       paths are mostly those between units and across the die, and each run
+       shows only its worst path.
 
 1.2 Weaknesses
 --------------------------------------------------------------------------------
@@ -274,6 +266,9 @@ test, and are not fixed.
        and the global branch to the switch LUT is not pinned. The lock must
        be written again whenever the shell lock moves a switch LUT or PLL,
        and the route check is a target of its own, not a step of flow/pnr.sh.
+       The generated lock carries a copy of its apply code from the generator
+       (about 110 lines, the largest pair in the duplicates listing of this
+       change), so that nextpnr can run it without the repository's scripts.
 
 1.3 Parts Not Built
 --------------------------------------------------------------------------------

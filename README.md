@@ -45,7 +45,8 @@ generator, shell, transmitter, host bridge), the open-case tests of
 mk/verif.mk, the top-level testbench on short frames against the model,
 synthesis of the passthrough, generator and fallback images with the unit
 table and the device fit check, nextpnr packing of the passthrough image, the
-constraint check, the shell lock against the current shell, the shell register
+constraint check, the shell lock against the current shell, the route lock
+and its check on a small placed design, the shell register
 map of all images, the flash layout check and the planted-bug table. A check
 listed in tests/known_misses.txt is reported as a known miss with its reason
 and does not fail the run, but it fails when it starts to pass, so that the
@@ -65,15 +66,15 @@ runs/, places and routes the fallback and generator images with the shell
 lock and builds the multiboot flash, and runs the long scenarios of the
 top-level testbench, the generator's loopback scenarios and the long host
 bridge seed sweep. After a change of the shell, `make full-pnr SHELL_LOCK=`
-followed by `make shell-lock` writes a new lock from the routed passthrough
-image.
+followed by `make shell-lock` and `make shell-routes` writes new placement and
+route locks from the routed passthrough image.
 
 Tools used: yosys 0.69, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13 and Python 3.11 (standard library only).
 
 ## Status
 
-Test figures below come from `make test` on commit 547edf2 (44 checks passed, 0 failed, two listed misses) unless a row
+Test figures below come from `make test` on commit 4b0986e (46 checks passed, 0 failed, two listed misses) unless a row
 names another run. Place-and-route figures name their run record.
 
 ### Met
@@ -83,25 +84,26 @@ names another run. Place-and-route figures name their run record.
 | Bit-exact reference model of the passthrough and generator images | `make model-test`: 76 unit tests and four hand-worked cases in tests/cases/ |
 | Top-level testbench compares every output bit with the model | `make tb-smoke`: 16 scenarios of the passthrough image and the fallback image; `make tb-full` adds 12 long ones; `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases; 60,792 after a relock at D = 60,000; LATENCY reads 792 |
-| Shared ring memory, reader and output marker engine per direction | Ring engine alone 134.7 to 137.2 MHz at 133 MHz (seeds 1 to 3), output engine alone 148.8 to 157.6 MHz (runs/mout-ooc.md); pipeline at most 44 of 48 cycles with eight second reads in one tick |
+| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,882 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,784 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
+| Core units alone at 133 MHz | Ring engine 142.4 to 146.3 MHz, core_regs 155.1 to 156.3, crossbar control 154.6 to 158.7, capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 on seeds 1 to 3 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 44 of 48 cycles with eight second reads in one tick |
 | Triggered block capture, statistics and scheduler, generator image | Unit tests and top-level scenarios against the model (capture window, readout and re-arm; scheduled step and map; counters; generator loopback with known skew and BIP errors, clock stop and resets) |
 | Step and map arms never both take effect | verif-arm-window sweeps the arm over every cycle around the map's arm and evaluation |
-| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed2.md) and the generator image; time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
+| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed1.md) and on every locked run since commit 9c9d787 (runs/run_log.md, sections 10 to 17); time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
+| Time-base hop reference residual within 0.25 ns | The route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns; residual 0.04 to 0.21 ns in both directions of the passthrough and generator images (runs/run_log.md, sections 12 and 14 to 17) |
 | Bitstream packed when timing fails | The flow packs and marks the run failed (flow-selftest, every run record since) |
-| Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from a routed passthrough build; all 31,739 shell and carry feed cells on the same BEL in the routed passthrough, generator and fallback images (scripts/shell_compare.py, runs/run_log.md, sections 9 to 11) |
+| Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from a routed passthrough build; all 31,739 shell and carry feed cells on the same BEL in the routed passthrough, generator and fallback images (scripts/shell_compare.py, runs/run_log.md, sections 9 to 11 and 15) |
 | Multiboot flash | `make flash` built the flash from the three routed bitstreams of commit 9c9d787 with ecpmulti and its layout check passed (runs/run_log.md, section 11); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
-| CI | `.ci/run` on a clean clone with an empty HOME: 44 passed, 0 failed, 701 s on commit 547edf2 (two listed misses) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 46 passed, 0 failed, 648 s on commit 4b0986e (two listed misses) |
 | Planted bugs caught | `make planted-bugs`: 16 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL |
 
 ### Open
 
 | Item | State |
 |---|---|
-| LUT estimate of about 46,000 and at most 70 % of the logic cells | 60,416 LUT4 positions and 113 EBR in synthesis, 63,950 TRELLIS_COMB of 83,640 (76 %) after packing on the run of record, with both capture units and the statistics unit, against 95 % before (runs/passthrough_seed2.md) (Known Issues, K-1) |
-| Every clock met with real I/O | Run of record: commit 9c9d787, seed 2, with the shell lock (runs/passthrough_seed2.md): every shell clock met (rx_sclk 147.4 and 139.7, tx_sclk 126.8 and 158.1, usb_clk 125.1 MHz), core_clk 79.8 MHz against 100 (75.1 on seed 1), limited by the crossbar evaluation arithmetic and the core_regs write decode (runs/run_log.md, section 10); generator image 79.1 MHz (runs/generator_seed1.md) (Known Issues, K-2) |
-| Time-base hop reference residual within 0.25 ns | Met in the locked passthrough runs (LUT to CLKI 0.613 ns both ways), missed in direction BA of the generator image (1.045 ns, runs/generator_seed1.md) (Known Issues, K-3) |
+| core_clk at 100 MHz with real I/O | Run of record: commit 4b0986e, seed 1, with the shell and route locks (runs/passthrough_seed1.md): core_clk 92.5 MHz against 100, limited by the crossbar's mid-interval trigger into the start of the lane check (10.8 ns); 79.8 MHz on the run of record of commit 9c9d787; every core unit timed alone reaches 133 MHz (runs/core-units-ooc.md) (Known Issues, K-2) |
+| LUT estimate of about 46,000 | 53,784 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
 | Record stalls beyond the interface bound, fill split at a relock | Listed misses verif-deadline and verif-relock-split (K-11, K-25) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run, routed crossing bounds) | Not made (Known Issues, section 1.4) |
 

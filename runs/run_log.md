@@ -2,8 +2,10 @@
 
 Short records of the place-and-route runs that decided something, failed ones
 included, with the fix that followed. Full-size run records of the
-passthrough image are in passthrough_seed<N>.md beside this file, and the
-out-of-context run of one ring lane in ring-ooc.md.
+passthrough image are beside this file: passthrough_seed<N>.md for the
+current round, and passthrough_324ab04.md and passthrough_9c9d787.md for
+earlier ones. The out-of-context run of one ring lane is in ring-ooc.md, and
+those of the shared core units in core-units-ooc.md.
 
 ## 1 Shell with a stand-in core, placer choice
 
@@ -124,7 +126,7 @@ link (timebase_link.v lines 41 and 53) into its first pipeline stage.
 
 The image of commit 324ab04 (TRELLIS_COMB 79,635 of 83,640, 95 %) was placed
 and routed with `make full-pnr SEED=1` on a clean export of that commit, in
-117 minutes. It was the run of record of that round (passthrough_seed1.md).
+117 minutes. It was the run of record of that round (passthrough_324ab04.md).
 Against run 6, the receive clocks moved from 121.7 and 135.9 MHz to 105.8
 and 112.9 MHz with the same time-base link logic, so placement spread at 95 %
 fill adds about 1 ns there. The core_clk figure stays near 39 MHz, set by
@@ -213,7 +215,7 @@ to CLKI 0.613 ns), and both bitstreams were packed by the flow.
 | usb_clk        | 128.25 | 125.14 |
 
 The reset no longer limits core_clk. Seed 2 (the run of record,
-passthrough_seed2.md) stops at the crossbar evaluation arithmetic of
+passthrough_9c9d787.md) stops at the crossbar evaluation arithmetic of
 direction BA (12.53 ns). Seed 1 stops at the register write path of
 core_regs, from access_addr through the decode into the 512 DAMAGE_MASK
 flip-flops spread over both directions (13.32 ns, 11.12 ns of routing),
@@ -350,3 +352,18 @@ flag again, now from its registered inputs through the reach adder to the
 register in core_direction, with a route of 3.42 ns (11.31 ns). marker_in
 now reads a lane's state with the record, a cycle before the update, and the
 ring engine registers the fill flag itself (commit 4b0986e).
+
+## 17 Commit 4b0986e, seed 1, the run of record
+
+With marker_in reading a lane's state with the record and the fill flag
+registered inside the ring engine, seed 1 reached core_clk 92.52 MHz
+(passthrough_seed1.md, the run of record of this round). Synthesis gave
+53,784 LUT4 positions and 113 EBR and packing 56,882 TRELLIS_COMB (68 %).
+Every shell clock met (rx_sclk 144.40 and 151.38, tx_sclk 128.25 and 159.01,
+usb_clk 128.25 MHz), the time-base check passed in both directions with both
+switch routes at 0.613 ns, and the route check passed. Neither marker_in nor
+the fill flag appears any more. The path is now the crossbar's mid-interval
+trigger of direction AB, from marker_in's bus lane through the last_marker
+read, the middle-slot adder and compare into the start of the lane check,
+whose flip-flops are spread out (10.81 ns, with routes of 1.41 and 2.98 ns).
+Seed 2 of the same commit was still routing when this round closed.

@@ -1,9 +1,10 @@
 # Run record: passthrough_top, seed 2
 
 This record comes from `make full-pnr SEED=2` on a clean export of commit
-9c9d787, placed with the shell lock (constraints/shell_lock.py). It is the
-run of record for this round. The run of commit 324ab04 is in
-passthrough_seed1.md, and the runs between them in the Run Log, sections 8
+9c9d787, placed with the shell lock (constraints/shell_lock.py). It was the
+run of record of its round. Its placement picture was replaced by that of a
+later run. The run of commit 324ab04 is in
+passthrough_324ab04.md, and the runs between them in the Run Log, sections 8
 and 9.
 
 Against the run of commit 324ab04 (seed 1, without capture and statistics):
