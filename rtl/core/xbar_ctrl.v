@@ -72,9 +72,17 @@ module xbar_ctrl (
     wire [7:0]  lanes_below = (8'd1 << bus_lane) - 8'd1;
     wire        is_reference = marker_locked[bus_lane] && (marker_locked & lanes_below) == 8'd0;
 
+    // The trigger is registered, so the check starts one cycle after the
+    // record and the marker read, adder and compare end on a flip-flop.
     wire [15:0] half_period = marker_period >> 1;
     wire [15:0] middle      = bus_lane_slot + half_period;
-    wire        at_middle   = bus_valid && is_reference && bus_slot == middle;
+    reg         at_middle;
+
+    always @(posedge clk)
+        if (rst)
+            at_middle <= 1'b0;
+        else
+            at_middle <= bus_valid && is_reference && bus_slot == middle;
 
     // -----------------------------------------------------------------------
     // Lane check, three cycles per output lane
