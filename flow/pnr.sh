@@ -10,7 +10,7 @@ seed=$3
 
 # outputs of an earlier run must never stand for this one
 rm -f "$out/pnr.log" "$out/report.json" "$out/routed.json" "$out/image.config" "$out/image.bit" \
-    "$out/timebase_delays.json"
+    "$out/timebase_delays.json" "$out/routed.sdf"
 
 # ----------------------------------------------------------------------------
 # Place and route
@@ -43,6 +43,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --detailed-timing-report \
     --post-route flow/timebase_delays.py \
     --write "$out/routed.json" \
+    --sdf "$out/routed.sdf" \
     --textcfg "$out/image.config" \
     --log "$out/pnr.log" \
     --quiet || status=$?

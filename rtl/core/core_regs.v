@@ -530,8 +530,13 @@ module core_regs (
     wire        status_word = is_input && input_reg == I_STATUS;
     wire        damage_word = is_output && output_reg == O_DAMAGE_CTRL;
 
-    // first position a step or ramp may not name, 66 * P_M
-    wire [22:0] position_end = {1'b0, marker_period, 6'd0} + {6'd0, marker_period, 1'b0};
+    // first position a step or ramp may not name, 66 * P_M, registered: a
+    // MARKER_PERIOD write reaches it a cycle later, long before the next
+    // access can arm
+    reg  [22:0] position_end;
+
+    always @(posedge clk)
+        position_end <= {1'b0, marker_period, 6'd0} + {6'd0, marker_period, 1'b0};
 
     // tally increment in plain logic, which packs smaller than a carry chain
     function [4:0] increment;

@@ -469,8 +469,8 @@ module ring_engine #(
                 divide_lane = nd[2:0];
     end
 
-    // The lane is taken in one cycle, its operands in the next, and the
-    // division starts in the third.
+    // The lane is taken in one cycle, its operands in the next, their sum in
+    // the third, and the division starts in the fourth.
     wire          divide_go   = !divide_job && !divide_busy && divide_rest == 2'd0 &&
                                 want_r != 8'd0;
     wire          divide_step = ctl_want_r[divide_lane];
@@ -492,11 +492,22 @@ module ring_engine #(
                                  divide_b[21:0] & divide_l[21:0];
     wire [22:0]   divide_in    = divide_sum + {divide_carry, 1'b0};
 
+    // The sum is registered before the divider takes it, so the operand
+    // select and the adder end on a flip-flop and the divider's first step
+    // starts from a register.
+    reg  [22:0]   divide_in_q;
+    reg           divide_start;
+
+    always @(posedge clk) begin
+        divide_in_q  <= divide_in;
+        divide_start <= !rst && divide_load;
+    end
+
     ring_div66 divider (
         .clk       (clk),
         .rst       (rst),
-        .start     (divide_load),
-        .dividend  (divide_in),
+        .start     (divide_start),
+        .dividend  (divide_in_q),
         .busy      (divide_busy),
         .done      (divide_end),
         .quotient  (divide_quot),
