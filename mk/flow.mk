@@ -99,6 +99,7 @@ constraints-check:
 # ----------------------------------------------------------------------------
 flow-selftest:
 	$(PYTHON) scripts/test_check_timebase.py --work $(FLOW)/selftest/timebase
+	$(PYTHON) tests/unit/sdf_paths/test_sdf_paths.py --work $(FLOW)/selftest/sdf_paths
 	$(PYTHON) scripts/test_flow_reports.py --work $(FLOW)/selftest/reports
 
 # ----------------------------------------------------------------------------
@@ -122,11 +123,14 @@ full-pnr: $(FLOW)/synth/passthrough_top.stage
 	        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
 	    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
 	    --outputs $(FLOW_PNR)/report.json $(FLOW_PNR)/routed.json $(FLOW_PNR)/image.bit \
-	        $(FLOW_PNR)/timebase_delays.json \
+	        $(FLOW_PNR)/timebase_delays.json $(FLOW_PNR)/routed.sdf \
 	    -- sh flow/pnr.sh $(FLOW)/synth/passthrough_top.json $(FLOW_PNR) $(SEED) \
 	    || pnr=$$?; \
 	status=$$pnr; \
 	$(PYTHON) scripts/check_timebase.py $(FLOW_PNR)/timebase_delays.json || status=1; \
+	$(PYTHON) scripts/sdf_paths.py --sdf $(FLOW_PNR)/routed.sdf --report $(FLOW_PNR)/report.json \
+	    --clock core_clk --period 10 --slack 0.5 --paths 3 > runs/passthrough_seed$(SEED)_core_paths.txt \
+	    || { tail -3 runs/passthrough_seed$(SEED)_core_paths.txt; status=1; }; \
 	$(PYTHON) scripts/draw_placement.py $(FLOW_PNR)/routed.json runs/passthrough_seed$(SEED).png \
 	    || status=1; \
 	$(PYTHON) scripts/run_record.py --image passthrough_top --seed $(SEED) --pnr-status $$pnr \

@@ -9,12 +9,21 @@
 # global clock on this device. It lists each endpoint below the wanted slack,
 # the endpoints per unit, and the worst paths in full.
 #
+# In the SDF that nextpnr 0.11.1 writes during the routing run, the upper half
+# of a CCU2C (cell name ending in $CCU2_COMB1) has 0 ns from FCI to FCO and
+# 0.293 ns from FCI to F, as nextpnr's own timer takes them. An SDF written
+# from a routed JSON loaded again gives many upper halves the lower half's
+# carry arcs instead, so the lister always takes the former. With --report
+# the worst path must match the frequency nextpnr reports for the clock within
+# 10 ps, or the run fails.
+#
 # Paths that leave or enter another clock, an I/O or a block without a clock
 # in the SDF are not timed here. A line of the SDF that is not understood, a
-# combinational loop, an arc from an unknown pin or a clock that drives no
+# combinational loop or a clock that drives no
 # register stops the run with an error.
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -26,6 +35,9 @@ RE_CELLTYPE = re.compile(r'^\(CELLTYPE "(\S+)"\)$')
 RE_INSTANCE = re.compile(r"^\(INSTANCE ?(\S*)\)$")
 HEADER = ("(DELAYFILE", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK", "(CELL", ")", "))")
 HEADER_RE = re.compile(r'^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE) .*\)$')
+
+# carry arcs of the upper half of a CCU2C as nextpnr times them, ns
+UPPER_CARRY = {"FCO": 0.0, "F": 0.293}
 
 # Output pins that a clock edge drives, per cell type
 CLOCK_PINS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "TRELLIS_COMB": ("WCK",)}
@@ -69,6 +81,8 @@ def parse(path, scale):
             if m:
                 a, b = m.group(1), m.group(2)
                 delay = max(float(m.group(5)), float(m.group(8))) * scale
+                if ctype == "TRELLIS_COMB" and inst.endswith("$CCU2_COMB1") and a == "FCI":
+                    delay = UPPER_CARRY.get(b, delay)
                 if a in CLOCK_PINS.get(ctype, ()):
                     launch[(inst, a)].append((b, delay))
                 else:
@@ -214,7 +228,7 @@ def main():
     ap.add_argument("--slack", type=float, default=0.0, help="list endpoints below this slack, ns")
     ap.add_argument("--depth", type=int, default=4, help="hierarchy levels of a unit")
     ap.add_argument("--paths", type=int, default=5, help="worst paths shown in full")
-    ap.add_argument("--expect-worst", type=float, help="fail unless the worst arrival plus setup is this, ns")
+    ap.add_argument("--report", help="nextpnr report of the same run; its frequency must match")
     args = ap.parse_args()
     try:
         ends, pred, arrival, starts = analyse(args)
@@ -257,9 +271,23 @@ def main():
             total += delay
             print("  %-8s %5.2f %6.2f  %s/%s" % (kind, delay, total, cinst[-100:], cpin))
         print("  setup    %5.2f %6.2f" % (setup, total + setup))
-    if args.expect_worst is not None and abs(need - args.expect_worst) > 0.005:
-        print("sdf-paths: FAIL worst path %.3f ns, expected %.3f ns" % (need, args.expect_worst))
-        return 1
+    if args.report:
+        try:
+            with open(args.report) as f:
+                fmax = json.load(f)["fmax"]
+            found = [v["achieved"] for k, v in fmax.items() if args.clock in k]
+        except (OSError, ValueError, KeyError, TypeError) as err:
+            print("sdf-paths: FAIL report %s: %s" % (args.report, err))
+            return 1
+        if len(found) != 1:
+            print("sdf-paths: FAIL report names %d clocks like %r" % (len(found), args.clock))
+            return 1
+        expected = 1000.0 / found[0]
+        print("\nnextpnr: %.2f MHz, worst path %.3f ns; here %.3f ns" % (found[0], expected, need))
+        if abs(need - expected) > 0.01:
+            print("sdf-paths: FAIL the worst path differs from nextpnr's by %.3f ns" % (need - expected))
+            return 1
+    print("sdf-paths: done (a list of paths; the run's timing result is nextpnr's)")
     return 0
 
 
