@@ -367,3 +367,20 @@ trigger of direction AB, from marker_in's bus lane through the last_marker
 read, the middle-slot adder and compare into the start of the lane check,
 whose flip-flops are spread out (10.81 ns, with routes of 1.41 and 2.98 ns).
 Seed 2 of the same commit was still routing when this round closed.
+
+## 18 Commit 7c5b93c, seeds 1 and 2: core_clk met
+
+The crossbar's mid-interval trigger now ends on a flip-flop and the lane
+check starts one cycle after the record. Both seeds met every clock with the
+flow's own bitstream, the time-base check passed in both directions and the
+run records said pass: core_clk 100.84 MHz on seed 1 and 105.21 MHz on
+seed 2, rx_sclk 143.76/150.53 and 148.06/149.50, tx_sclk 126.60/158.93 and
+126.65/164.83, usb_clk 125.47 and 127.86 MHz, 56,894 TRELLIS_COMB (68 %),
+place and route 2,267 and 2,154 s. Both critical paths ran from the
+registered marker period through the 66 x P_M adder and the step position
+compare into the refusal flags and the statistics counters (9.92 and
+9.50 ns). Commit e6d7153 registers 66 x P_M and the ring divider's operand
+sum, the two paths that the new SDF path lister (scripts/sdf_paths.py) found
+next on the routed run of 4b0986e, where it listed five core_clk endpoints
+below zero slack and reproduced nextpnr's 10.808 ns worst path to the
+picosecond.
