@@ -7,7 +7,7 @@
 # setup checks) and times every register-to-register path of one clock with
 # the slow (maximum) delays and no clock skew, which is how nextpnr times a
 # global clock on this device. It lists each endpoint below the wanted slack,
-# the endpoints per unit, and the worst paths in full.
+# the endpoints per unit, and the worst path of each of the worst units in full.
 #
 # In the SDF that nextpnr 0.11.1 writes during the routing run, the upper half
 # of a CCU2C (cell name ending in $CCU2_COMB1) has 0 ns from FCI to FCO and
@@ -227,7 +227,7 @@ def main():
     ap.add_argument("--period", type=float, required=True, help="ns")
     ap.add_argument("--slack", type=float, default=0.0, help="list endpoints below this slack, ns")
     ap.add_argument("--depth", type=int, default=4, help="hierarchy levels of a unit")
-    ap.add_argument("--paths", type=int, default=5, help="worst paths shown in full")
+    ap.add_argument("--paths", type=int, default=5, help="worst paths of different units shown in full")
     ap.add_argument("--report", help="nextpnr report of the same run; its frequency must match")
     args = ap.parse_args()
     try:
@@ -255,9 +255,10 @@ def main():
     print("\nworst endpoints")
     for slack, inst, pin, setup in below[:args.paths * 8]:
         print("  %7.3f  %s/%s" % (slack, inst, pin))
+    # the worst paths of different units, whether or not below the slack
     shown = set()
     count = 0
-    for slack, inst, pin, setup in below:
+    for slack, inst, pin, setup in ends:
         unit = unit_of(inst, args.depth + 1)
         if unit in shown:
             continue

@@ -384,3 +384,21 @@ sum, the two paths that the new SDF path lister (scripts/sdf_paths.py) found
 next on the routed run of 4b0986e, where it listed five core_clk endpoints
 below zero slack and reproduced nextpnr's 10.808 ns worst path to the
 picosecond.
+
+## 19 Commit e6d7153, seeds 1 and 3, the run of record
+
+With 66 x P_M and the ring divider's operand sum registered as well, both
+seeds met every clock with the flow's own bitstream and the run records said
+pass: core_clk 109.04 MHz on seed 1 (passthrough_seed1.md, the run of record)
+and 110.64 MHz on seed 3, rx_sclk 147.17/150.38 and 146.95/146.13, tx_sclk
+126.82/159.52 and 125.05/159.87, usb_clk 124.91 and 126.89 MHz, 56,909
+TRELLIS_COMB (68 %), 53,811 LUT4 positions and 113 EBR in synthesis, place
+and route 2,138 and 1,907 s. The time-base check passed in both directions
+(switch routes 0.613 ns, residual 0.04 to 0.21 ns). The SDF written by each
+run gave the lister nextpnr's worst path to the picosecond (9.171 and
+9.038 ns). Seed 1's worst core_clk path runs from a switch operand copy of
+direction BA into the divider's new sum register (slack 0.83 ns) and seed 3's
+from the core_regs reset copy into the scheduler request flag (0.96 ns); no
+other core_clk endpoint of either seed is below 1.0 ns of slack. txa_sclk
+kept the least margin of all clocks, 125.05 MHz on seed 3, in the transmit
+time base's load and turn arithmetic (K-53).
