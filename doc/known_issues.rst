@@ -25,30 +25,17 @@ The targets below are not met.
      - About 46,000 LUT and 124 EBR for the passthrough image (the
        customer's estimate)
      - Not met for the LUT figure. The passthrough image with both capture
-       units and the statistics unit synthesizes to 53,784 LUT4
-       positions and 113 EBR and packs to 56,882 TRELLIS_COMB
+       units and the statistics unit synthesizes to 53,811 LUT4
+       positions and 113 EBR and packs to 56,909 TRELLIS_COMB
        (68 %), so the 70 % limit (58,500) that the die crossing at 100 MHz
-       needs is met (runs/passthrough_seed1.md). The units furthest above their
-       estimates are the crossbar (5,020 positions against 2,400, with the
+       needs is met (runs/passthrough_seed1.md, commit e6d7153). The units
+       furthest above their estimates are the crossbar (5,026 positions against 2,400, with the
        eight switch watchers per direction not yet shared), the skew rings
-       (15,150 against 12,800, with a 760-position shifter per direction),
-       the host bridge and registers (3,136 against 1,800) and the transmit
-       side of the shell (7,002 against 5,600). The marker engines (9,286
+       (15,118 against 12,800, with a 760-position shifter per direction),
+       the host bridge and registers (3,147 against 1,800) and the transmit
+       side of the shell (7,002 against 5,600). The marker engines (9,140
        against 9,600) and the statistics unit (3,409 against 4,000) are
        within theirs. The EBR figure meets 124.
-   * - K-2
-     - Every clock met with real I/O
-     - Not met for core_clk. Every shell clock met on every locked run
-       (rx_sclk 143.5 to 151.4 MHz, tx_sclk 126.6 to 164.8 MHz, usb_clk
-       125.1 to 129.2 MHz; Run Log, sections 13 to 17). core_clk rose from
-       79.8 MHz (commit 9c9d787) through 80.9, 86.5, 86.4, 90.2 and 92.5 MHz
-       as each limiting path was found and fixed (Run Log, sections 13 to 17):
-       the crossbar evaluation, the core_regs write decode, the crossbar's
-       mid-interval trigger, the ring engine's fill flag and marker_in's lane
-       state. The run of record, commit 4b0986e seed 1 with the shell and route locks, reached 92.5 MHz (runs/passthrough_seed1.md), limited by the crossbar's mid-interval trigger from marker_in's bus lane through the last_marker read, the middle-slot adder and compare into the start of the lane check, whose flip-flops sit far apart (10.81 ns). Registering the trigger would start the check one cycle later and needs the arm-window sweep again. Every core unit timed alone reaches 133 MHz
-       (runs/core-units-ooc.md, marker_in not timed alone), so the remaining
-       paths are mostly those between units and across the die, and each run
-       shows only its worst path.
 
 1.2 Weaknesses
 --------------------------------------------------------------------------------
@@ -269,6 +256,20 @@ test, and are not fixed.
        The generated lock carries a copy of its apply code from the generator
        (about 110 lines, the largest pair in the duplicates listing of this
        change), so that nextpnr can run it without the repository's scripts.
+   * - K-53
+     - txa_sclk keeps the least margin of all clocks: 125.05 to 128.25 MHz
+       against 125 on every locked run since commit 4b0986e, against 146 to
+       165 MHz for txb_sclk (Run Log, sections 17 to 19). The path is the
+       transmit time base's load compare, new offset and turn compare, two
+       carry chains and three LUT levels in 8.0 ns, on shell sites that the
+       shell lock fixes. Splitting it changes the shell, so the shell lock
+       and the route lock must be written again.
+   * - K-54
+     - The core_clk listing of a run (scripts/sdf_paths.py) times only
+       register-to-register paths within core_clk, with nextpnr's delays and
+       no clock skew, as nextpnr does. It relies on the SDF conventions of
+       nextpnr 0.11.1 (the upper half of a CCU2C) and stops when its worst
+       path differs from nextpnr's by more than 10 ps.
 
 1.3 Parts Not Built
 --------------------------------------------------------------------------------
@@ -347,6 +348,20 @@ by the runs and tests named.
 
    * - ID
      - Closed by
+   * - K-2
+     - Every clock met with real I/O. The run of record, commit e6d7153
+       seed 1 with the shell and route locks, met every clock with the
+       flow's own bitstream: core_clk 109.04 MHz, rx_sclk 147.17 and
+       150.38, tx_sclk 126.82 and 159.52, usb_clk 124.91 MHz, and the
+       time-base check passed in both directions (runs/passthrough_seed1.md).
+       Seed 3 met every clock too (core_clk 110.64 MHz), and so did seeds 1
+       and 2 of commit 7c5b93c (100.84 and 105.21 MHz; Run Log, sections 18
+       and 19). core_clk rose from 79.8 MHz (9c9d787) as each limiting path
+       was registered: the crossbar evaluation, the core_regs write decode,
+       the crossbar's lock flags, the ring engine's fill flag, marker_in's
+       lane state, the crossbar's mid-interval trigger, 66 x P_M and the ring
+       divider's operand sum. On the run of record no core_clk endpoint has
+       less than 0.83 ns of slack (runs/passthrough_seed1_core_paths.txt).
    * - K-3
      - The route lock (constraints/shell_routes.py, bound by flow/pnr.sh
        before routing) holds both reference switch routes at 0.613 ns in

@@ -61,7 +61,9 @@ The full-size runs are one target, outside CI:
 It places and routes the passthrough image on the real device with its pins
 on four seeds, two at a time (`make full-pnr SEED=N` for one), packs each
 bitstream even when timing fails (the run is then marked failed), checks the
-routed time-base margins, writes the run records and placement pictures under
+routed time-base margins, lists every core_clk endpoint below 0.5 ns of
+slack from the routed SDF (scripts/sdf_paths.py, which must reproduce
+nextpnr's worst path), writes the run records and placement pictures under
 runs/, places and routes the fallback and generator images with the shell
 lock and builds the multiboot flash, and runs the long scenarios of the
 top-level testbench, the generator's loopback scenarios and the long host
@@ -84,12 +86,13 @@ names another run. Place-and-route figures name their run record.
 | Bit-exact reference model of the passthrough and generator images | `make model-test`: 76 unit tests and four hand-worked cases in tests/cases/ |
 | Top-level testbench compares every output bit with the model | `make tb-smoke`: 16 scenarios of the passthrough image and the fallback image; `make tb-full` adds 12 long ones; `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases; 60,792 after a relock at D = 60,000; LATENCY reads 792 |
-| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,882 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,784 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
+| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,909 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,811 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
+| Every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record: commit e6d7153, seed 1, with the shell and route locks and the flow's own bitstream (runs/passthrough_seed1.md): core_clk 109.04, rxa/rxb_sclk 147.17/150.38, txa/txb_sclk 126.82/159.52, usb_clk 124.91 MHz, time-base check passed in both directions; seed 3 of the same commit 110.64 MHz core_clk, seeds 1 and 2 of commit 7c5b93c 100.84 and 105.21 (runs/run_log.md, sections 18 and 19). Least margin: txa_sclk, 125.05 MHz on seed 3 (Known Issues, K-53) |
 | Core units alone at 133 MHz | Ring engine 142.4 to 146.3 MHz, core_regs 155.1 to 156.3, crossbar control 154.6 to 158.7, capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 on seeds 1 to 3 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 44 of 48 cycles with eight second reads in one tick |
 | Triggered block capture, statistics and scheduler, generator image | Unit tests and top-level scenarios against the model (capture window, readout and re-arm; scheduled step and map; counters; generator loopback with known skew and BIP errors, clock stop and resets) |
 | Step and map arms never both take effect | verif-arm-window sweeps the arm over every cycle around the map's arm and evaluation |
-| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed1.md) and on every locked run since commit 9c9d787 (runs/run_log.md, sections 10 to 17); time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
-| Time-base hop reference residual within 0.25 ns | The route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns; residual 0.04 to 0.21 ns in both directions of the passthrough and generator images (runs/run_log.md, sections 12 and 14 to 17) |
+| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed1.md) and on every locked run since commit 9c9d787 (runs/run_log.md, sections 10 to 19); time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
+| Time-base hop reference residual within 0.25 ns | The route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns; residual 0.04 to 0.21 ns in both directions of the passthrough and generator images (runs/run_log.md, sections 12 and 14 to 19) |
 | Bitstream packed when timing fails | The flow packs and marks the run failed (flow-selftest, every run record since) |
 | Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from a routed passthrough build; all 31,739 shell and carry feed cells on the same BEL in the routed passthrough, generator and fallback images (scripts/shell_compare.py, runs/run_log.md, sections 9 to 11 and 15) |
 | Multiboot flash | `make flash` built the flash from the three routed bitstreams of commit 9c9d787 with ecpmulti and its layout check passed (runs/run_log.md, section 11); the check runs in CI on stand-in bitstreams (flash-check) |
@@ -102,7 +105,6 @@ names another run. Place-and-route figures name their run record.
 
 | Item | State |
 |---|---|
-| core_clk at 100 MHz with real I/O | Run of record: commit 4b0986e, seed 1, with the shell and route locks (runs/passthrough_seed1.md): core_clk 92.5 MHz against 100, limited by the crossbar's mid-interval trigger into the start of the lane check (10.8 ns); 79.8 MHz on the run of record of commit 9c9d787; every core unit timed alone reaches 133 MHz (runs/core-units-ooc.md) (Known Issues, K-2) |
 | LUT estimate of about 46,000 | 53,784 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
 | Record stalls beyond the interface bound, fill split at a relock | Listed misses verif-deadline and verif-relock-split (K-11, K-25) |
 | Release runs (four seeds, coverage, netlist smoke test, four-state run, routed crossing bounds) | Not made (Known Issues, section 1.4) |
