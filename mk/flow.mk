@@ -12,8 +12,11 @@ FLOW_CORE_RTL  := $(sort $(wildcard rtl/common/*.v rtl/common/*.vh rtl/core/*.v)
 FLOW_MODELS    := $(sort $(wildcard tests/sim/ecp5/*.v))
 FLOW_LPF       := constraints/passthrough.lpf
 
-# build identity from the commit, zero outside a repository
+# build identity from the commit, zero outside a repository unless the
+# environment gives it (an export of a commit)
+ifndef FLOW_BUILD_ID
 FLOW_BUILD_ID := $(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
+endif
 export FLOW_BUILD_ID
 
 CHECKS += lint synth pack constraints-check flow-selftest planted-bugs
