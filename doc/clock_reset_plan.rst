@@ -355,6 +355,7 @@ Source register                   Destination register                          
 ================================  ========================================================  =========  =====
 rxa.crossing.wr_gray              rxa.crossing.wr_gray_meta                                 Gray       8 ns
 rxa.crossing.mem                  rxa.rec_slot, rec_lane, rec_locked, rec_phase, rec_block  Gray data  8 ns
+rxa.crossing.mem                  rxa.busy, remaining                                       Gray data  8 ns
 rxa.lanes[i].receiver.block_lock  rxa.lock_sync.stage                                       level      none
 rxa.lane_reset.chain              rxa.live_sync.stage                                       level      none
 rxa.monitor_count[3]              supervisor.toggle_cdc.stage                               level      none
@@ -408,6 +409,7 @@ Source register                            Destination register                 
 =========================================  ==============================================  =========  ============================
 txb.lanes[j].transmitter.words.write_gray  txb.lanes[j].transmitter.words.write_gray_meta  Gray       8 ns
 txb.lanes[j].transmitter.words.mem         txb.lanes[j].transmitter.words.head_data        Gray data  8 ns
+txb.lanes[j].transmitter.words.mem         txb.lanes[j].transmitter.words.head_epoch       Gray data  8 ns
 txb.lanes[j].transmitter.words.epoch       txb.lanes[j].transmitter.words.epoch_meta       level      8 ns, so that a new epoch is
                                                                                                       seen before the first word
                                                                                                       written under it
@@ -578,11 +580,19 @@ registers) and of the transmit clock are therefore taken as equal in delay.
 That assumption is not checked, and neither is the alignment of CLKOS2 to CLKI
 inside the PLL.
 
-The bounds below are not checked on routed delays. nextpnr 0.11.1 reports the
-longest path of each pair of clock domains in its log but holds it to no
-bound, and no script reads those paths.
+The full place-and-route target also times every register path between two
+clocks from the routed SDF, as clock to output, routing, logic and setup at the
+slow corner. Every such path must be covered by a row of section 6.2, and every
+row with a bound in ns must find at least one path and stay within it. The
+worst path of each pair of clocks must equal the cross-domain path that
+nextpnr reports within 10 ps. The SDF has no write-clock-to-output arc for
+distributed RAM, so the Gray data rows are timed from the RAM output and leave
+out the clock to output of the RAM itself. Rows whose source or destination has
+no timing arc in the SDF (the PLL lock outputs and the inputs of clock
+primitives) are listed without a path.
 
-* the Gray, bus and level bounds of section 6.2;
+The bounds below are not checked on routed delays.
+
 * the matching of the two edge clocks of a receive bank (section 4), and their
   common STOP;
 * the I/O budgets of the Interface Specification, section 2.

@@ -131,6 +131,9 @@ full-pnr: $(FLOW)/synth/passthrough_top.stage
 	    || pnr=$$?; \
 	status=$$pnr; \
 	$(PYTHON) scripts/check_timebase.py $(FLOW_PNR)/timebase_delays.json || status=1; \
+	$(PYTHON) scripts/check_crossings.py --sdf $(FLOW_PNR)/routed.sdf --report $(FLOW_PNR)/report.json \
+	    > runs/passthrough_seed$(SEED)_crossings.txt \
+	    || { tail -3 runs/passthrough_seed$(SEED)_crossings.txt; status=1; }; \
 	$(PYTHON) scripts/sdf_paths.py --sdf $(FLOW_PNR)/routed.sdf --report $(FLOW_PNR)/report.json \
 	    --clock core_clk --period 10 --slack 0.5 --paths 3 > runs/passthrough_seed$(SEED)_core_paths.txt \
 	    || { tail -3 runs/passthrough_seed$(SEED)_core_paths.txt; status=1; }; \
