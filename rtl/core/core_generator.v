@@ -67,7 +67,6 @@ module core_generator #(
     reg        we_q;
     reg [15:0] addr_q;
     reg [31:0] wdata_q;
-    reg [1:0]  run_q;
     reg [1:0]  rec_valid_q;
     reg [5:0]  rec_lane_q;
     reg [31:0] rec_slot_q;
@@ -82,7 +81,6 @@ module core_generator #(
         we_q            <= reg_we;
         addr_q          <= reg_addr;
         wdata_q         <= reg_wdata;
-        run_q           <= {ba_run, ab_run};
         rec_valid_q     <= {ba_rec_valid, ab_rec_valid};
         rec_lane_q      <= {ba_rec_lane, ab_rec_lane};
         rec_slot_q      <= {ba_rec_slot, ab_rec_slot};
@@ -91,7 +89,25 @@ module core_generator #(
         rec_block_q     <= {ba_rec_block, ab_rec_block};
     end
 
-    wire [1:0] direction_rst = {rst_q || !run_q[1], rst_q || !run_q[0]};
+    // Reset copies
+    // The registers and each direction take their own copies, loaded from the
+    // boundary inputs in the same cycle as rst_q, so that no reset net spans
+    // the whole core.
+    wire       regs_rst;
+    wire [1:0] regs_direction_rst;
+    wire [1:0] direction_rst;
+
+    reset_copy regs_rst_copy (.clk (core_clk), .d (core_rst), .q (regs_rst));
+
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : g_reset
+            wire run_in = r == 0 ? ab_run : ba_run;
+
+            reset_copy regs_copy (.clk (core_clk), .d (core_rst || !run_in), .q (regs_direction_rst[r]));
+            reset_copy core_copy (.clk (core_clk), .d (core_rst || !run_in), .q (direction_rst[r]));
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Registers
@@ -167,8 +183,8 @@ module core_generator #(
 
     core_regs registers (
         .clk                (core_clk),
-        .rst                (rst_q),
-        .direction_rst      (direction_rst),
+        .rst                (regs_rst),
+        .direction_rst      (regs_direction_rst),
         .marker_period      (marker_period_q),
         .req                (req_q),
         .we                 (we_q),

@@ -525,10 +525,10 @@ module core_regs (
     reg  [31:0] answer_word;
     reg  [4:0]  answer_tally;
     reg  [31:0] answer_live;
-    wire [31:0] answer      = (answer_word + (status_word ? {11'd0, answer_tally, 16'd0}
-                                                          : {27'd0, answer_tally})) | answer_live;
     wire        status_word = is_input && input_reg == I_STATUS;
     wire        damage_word = is_output && output_reg == O_DAMAGE_CTRL;
+    wire [31:0] answer      = (answer_word + (status_word ? {11'd0, answer_tally, 16'd0}
+                                                          : {27'd0, answer_tally})) | answer_live;
 
     // first position a step or ramp may not name, 66 * P_M, registered: a
     // MARKER_PERIOD write reaches it a cycle later, long before the next

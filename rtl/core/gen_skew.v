@@ -89,8 +89,13 @@ module gen_skew (
     reg  [25:0] reference;
     reg         reference_seen;
 
-    wire [22:0] half     = {2'd0, marker_period, 5'd0} + {7'd0, marker_period};
+    // Half an interval in bits, 33 x P_M, registered: the period changes
+    // only by a register write, and its adder stays off the window compare.
+    reg  [22:0] half;
     wire [23:0] interval = {half, 1'b0};
+
+    always @(posedge clk)
+        half <= {2'd0, marker_period, 5'd0} + {7'd0, marker_period};
     wire signed [25:0] difference = $signed(s1_time - reference);
 
     reg               s2_marker;
@@ -120,8 +125,11 @@ module gen_skew (
     // -----------------------------------------------------------------------
     // Stage 3: fold and keep
     // -----------------------------------------------------------------------
+    reg  signed [25:0] limit_s;
     wire signed [25:0] half_s    = $signed({3'd0, half});
-    wire signed [25:0] limit_s   = $signed({2'd0, half, 1'b0}) + half_s;
+
+    always @(posedge clk)
+        limit_s <= $signed({2'd0, half, 1'b0}) + half_s;
     wire               in_window = s2_difference > -half_s && s2_difference <= limit_s;
     wire signed [25:0] folded    = s2_difference > half_s ? s2_difference - $signed({2'd0, interval})
                                                           : s2_difference;
