@@ -402,3 +402,38 @@ from the core_regs reset copy into the scheduler request flag (0.96 ns); no
 other core_clk endpoint of either seed is below 1.0 ns of slack. txa_sclk
 kept the least margin of all clocks, 125.05 MHz on seed 3, in the transmit
 time base's load and turn arithmetic (K-53).
+
+## 20 Release run of commit 62fb848 (RTL of e6d7153)
+
+`make full-pnr-seeds` on a clean export placed and routed the passthrough
+image on seeds 1 to 4, four at a time, while the fallback and generator
+images were routed beside them. Every passthrough seed met every clock with
+the flow's own bitstream, passed the time-base check and wrote a passing run
+record:
+
+| Seed | core_clk | rxa/rxb_sclk | txa/txb_sclk | usb_clk | Time (s) |
+|---|---|---|---|---|---|
+| 1 | 109.04 | 147.17/150.38 | 126.82/159.52 | 124.91 | 2,231 |
+| 2 | 114.09 | 143.49/149.84 | 126.60/164.85 | 126.42 | 1,841 |
+| 3 | 110.64 | 146.95/146.13 | 125.05/159.87 | 126.89 | 1,986 |
+| 4 | 112.97 | 147.75/146.37 | 126.98/158.58 | 125.25 | 1,904 |
+
+Seeds 1 and 3 gave the figures of section 19 to the picosecond, and the
+crossing check of seed 1 was the same line for line, so the flow is
+repeatable from a clean export. The crossing check (scripts/check_crossings.py)
+passed on all four seeds, and the core_clk listing found no endpoint below
+0.5 ns of slack on any of them (worst slacks 0.83, 1.24, 0.96 and 1.15 ns).
+The fallback image met every clock (core_clk 116.82 MHz, 17,619
+TRELLIS_COMB) and its time-base check passed.
+
+The generator image failed: core_clk 87.76 MHz, with 603 core_clk endpoints
+below 0.5 ns of slack, all but six in the skew checkers (gen_skew). Their
+window limits were formed from the registered marker period through two
+adders and then compared in the same cycle, and the compare drives the
+enables of every lane's skew and count registers (11.40 ns). The other six
+were core_regs resets through the shared direction reset LUT (-0.003 ns).
+Commit 2430c47 registers the window limits and gives the generator core the
+reset copies of the passthrough core (section 21). The rest of `make full`
+was stopped, because its flash and generator steps would have rebuilt the old
+generator image; the long scenarios, coverage and four-state runs were made
+separately on the same RTL (sections 21 and 22).
