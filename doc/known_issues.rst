@@ -270,6 +270,37 @@ test, and are not fixed.
        no clock skew, as nextpnr does. It relies on the SDF conventions of
        nextpnr 0.11.1 (the upper half of a CCU2C) and stops when its worst
        path differs from nextpnr's by more than 10 ps.
+   * - K-55
+     - The crossing check (scripts/check_crossings.py) starts a path from
+       distributed RAM at the RAM output, because the SDF of nextpnr 0.11.1
+       has no arc from the write clock to the read data, so the Gray data rows
+       leave out the RAM's own delay. It matches cells by name patterns in
+       scripts/crossings.csv: the fallback and tx_rst_req rows cover the bits
+       of both directions, the ab_link stage rows cover all six stages, and
+       pointer bits merged with their binary copies are listed as aliases. It
+       times only maximum delays, and a global clock net used as data shows
+       0 ns.
+   * - K-56
+     - Lines the top-level testbench never reaches (96.6 % covered,
+       runs/coverage.md): the supervisor's exits from its interim states
+       (a transmit reset while moving to the local reference or in fallback,
+       lock or input loss in the wait states, a late-lock retry), shell
+       register accesses while the core is in reset or draining and the
+       time-out status, capture windows ended by a clock stop or resync, a
+       manual trigger while armed and the pairing error, a step or ramp
+       abort, a host write to the block of a waiting scheduled write, a map
+       armed while another is pending, and the scheduler's flag clear,
+       override count and position read. Only line coverage is measured.
+   * - K-57
+     - The four-state run (runs/fourstate.md) watches only the output pins
+       and the USB data enable, with idle input without markers and no
+       register access, clock loss or second start-up. An unknown if or case
+       condition selects a known branch in simulation and stays hidden, and
+       the run relies on the power-up values that the RTL and the primitive
+       models declare.
+   * - K-58
+     - The coverage harnesses of mk/coverage.mk repeat the Verilator options
+       of the testbench builds, so a change of those options must be copied.
 
 1.3 Parts Not Built
 --------------------------------------------------------------------------------
