@@ -2,8 +2,8 @@
 
 This record comes from `make full-pnr SEED=1` on a clean export of commit
 4b0986e, placed with the shell lock and the route lock. It was the run of
-record of its round; the run of record is now passthrough_seed1.md (commit
-e6d7153). The earlier runs of record are in passthrough_324ab04.md and
+record of its round; the next were passthrough_e6d7153.md (commit
+e6d7153) and passthrough_seed1.md. The earlier runs of record are in passthrough_324ab04.md and
 passthrough_9c9d787.md, and the runs between them in the Run Log, sections 10
 to 16.
 

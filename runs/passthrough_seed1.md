@@ -1,44 +1,41 @@
 # Run record: passthrough_top, seed 1
 
 This record comes from `make full-pnr SEED=1` on a clean export of commit
-e6d7153, placed with the shell lock and the route lock. It is the run of
-record of the core_clk round. The earlier runs of record are in
-passthrough_324ab04.md, passthrough_9c9d787.md and passthrough_4b0986e.md,
-and the runs between them in the Run Log, sections 10 to 19. Seed 3 of the
-same commit met every clock as well (Run Log, section 19). The core_clk
-endpoints below 0.5 ns slack, listed from the routed SDF by
-scripts/sdf_paths.py, are in passthrough_seed1_core_paths.txt.
+2430c47 (build ID 2430c47d), placed with the shell lock and the route lock. It
+is the run of record. Its passthrough logic is that of commit e6d7153, whose
+four seeds met every clock in the release run (passthrough_e6d7153.md,
+passthrough_seed2.md to passthrough_seed4.md, Run Log, sections 19 and 20);
+core_regs only declares two wires earlier, which synthesis maps to the same
+cell counts with other LUT contents, so the placement and the figures differ
+slightly. The core_clk endpoints below 0.5 ns of slack (none) and the worst
+paths are in passthrough_seed1_core_paths.txt, and the crossing check is in
+passthrough_seed1_crossings.txt (every crossing listed and within its bound).
 
 Against the runs of record of commits 324ab04, 9c9d787 and 4b0986e:
 
-| Item | 324ab04 | 9c9d787 | 4b0986e | e6d7153 |
+| Item | 324ab04 | 9c9d787 | 4b0986e | 2430c47 |
 |---|---|---|---|---|
-| TRELLIS_COMB | 79,635 (95 %) | 63,950 (76 %) | 56,882 (68 %) | 56,909 (68 %) |
-| LUT4 positions in synthesis | 72,989 | 60,488 | 53,784 | 53,811 |
+| TRELLIS_COMB | 79,635 (95 %) | 63,950 (76 %) | 56,882 (68 %) | 56,907 (68 %) |
+| LUT4 positions in synthesis | 72,989 | 60,488 | 53,784 | 53,809 |
 | EBR | 68 | 113 | 113 | 113 |
-| core_clk (MHz) | 39.32 | 79.81 | 92.52 | 109.04 |
-| rxa_sclk (MHz) | 105.78 | 147.41 | 144.40 | 147.17 |
-| rxb_sclk (MHz) | 112.85 | 139.68 | 151.38 | 150.38 |
-| txa_sclk (MHz) | 150.65 | 126.82 | 128.25 | 126.82 |
-| txb_sclk (MHz) | 147.78 | 158.10 | 159.01 | 159.52 |
-| usb_clk (MHz) | 127.67 | 125.14 | 128.25 | 124.91 |
+| core_clk (MHz) | 39.32 | 79.81 | 92.52 | 106.11 |
+| rxa_sclk (MHz) | 105.78 | 147.41 | 144.40 | 143.51 |
+| rxb_sclk (MHz) | 112.85 | 139.68 | 151.38 | 143.20 |
+| txa_sclk (MHz) | 150.65 | 126.82 | 128.25 | 126.63 |
+| txb_sclk (MHz) | 147.78 | 158.10 | 159.01 | 154.44 |
+| usb_clk (MHz) | 127.67 | 125.14 | 128.25 | 125.27 |
 | LUT to CLKI (ns) | 0.818 | 0.613 | 0.613, route locked | 0.613, route locked |
 | Bitstream | packed by hand | packed by the flow | packed by the flow | packed by the flow |
 
-The capture units and the statistics unit are in the images of 9c9d787,
-4b0986e and e6d7153, not in that of 324ab04. Commit e6d7153 differs from
-4b0986e in three registers: the crossbar's mid-interval trigger (the lane
-check starts one cycle after the record), the ring divider's operand sum (a
-division starts one cycle later) and 66 x P_M in core_regs. The worst
-core_clk path now has 0.83 ns of slack and runs from a switch operand copy of
-direction BA through the divider's operand select into the new sum register
-(9.17 ns, with a route of 4.55 ns). The image was synthesized from an export
-without git, so its build ID reads 00000000.
+The capture units and the statistics unit are in every image since 9c9d787.
+Since 4b0986e the crossbar's mid-interval trigger, the ring divider's operand
+sum and 66 x P_M in core_regs are registered. The worst core_clk path has
+0.58 ns of slack.
 
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1523310 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1522354 bytes).
 
 ## Tools and options
 
@@ -49,7 +46,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 1 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 2138 s |
+| place and route time | 2006 s |
 
 ## Timing
 
@@ -57,12 +54,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 109.04 | met |
-| `usb_clk` | 60.00 | 124.91 | met |
-| `shell.rxa_sclk` | 125.00 | 147.17 | met |
-| `shell.rxb_sclk` | 125.00 | 150.38 | met |
-| `shell.txa_sclk` | 125.00 | 126.82 | met |
-| `shell.txb_sclk` | 125.00 | 159.52 | met |
+| `core_clk` | 100.00 | 106.11 | met |
+| `usb_clk` | 60.00 | 125.27 | met |
+| `shell.rxa_sclk` | 125.00 | 143.51 | met |
+| `shell.rxb_sclk` | 125.00 | 143.20 | met |
+| `shell.txa_sclk` | 125.00 | 126.63 | met |
+| `shell.txb_sclk` | 125.00 | 154.44 | met |
 
 ## Hold
 
@@ -74,9 +71,9 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 
 | Direction | Edge | Route | Setup | Hold |
 |---|---|---|---|---|
-| ab | fall | 1.188 | 1.86 | 4.97 |
-| ab | rise | 1.383 | 1.66 | 5.17 |
-| ba | fall | 1.016 | 2.03 | 4.80 |
+| ab | fall | 1.207 | 1.84 | 4.99 |
+| ab | rise | 1.250 | 1.80 | 5.03 |
+| ba | fall | 1.025 | 2.02 | 4.81 |
 | ba | rise | 0.986 | 2.06 | 4.77 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
@@ -99,27 +96,27 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Lane transmitter, gearbox | 16 | 5600 | 7002 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 2286 | 32 | 32 | `capture_unit` x2 |
 | Statistics and impairment scheduler | 1 | 4000 | 3409 | 8 | 5 | `stats_counters` `stats_engine` x2 `stats_sched` |
-| Host bridge and registers | 1 | 1800 | 3147 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3145 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 0 | - | 0 | none in this image |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 50 | - | 0 | `core_passthrough` `passthrough_top` `reset_copy` x10 `shell` |
-| total |  | 46000 | 53811 | 124 | 113 |  |
+| total |  | 46000 | 53809 | 124 | 113 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 37202 | 34097 | 110 |
+| core | 37200 | 34097 | 110 |
 | shell | 16609 | 13688 | 3 |
-| total | 53811 | 47785 | 113 |
+| total | 53809 | 47785 | 113 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `passthrough_top` | 1 | 53811 | 113 | 53811 | 113 |
-| `core_passthrough` | 1 | 37202 | 110 | 37202 | 110 |
+| `passthrough_top` | 1 | 53809 | 113 | 53809 | 113 |
+| `core_passthrough` | 1 | 37200 | 110 | 37200 | 110 |
 | `core_direction` | 2 | 14642 | 36 | 29284 | 72 |
 | `ring_engine` | 2 | 9071 | 36 | 18142 | 72 |
 | `shell` | 1 | 16609 | 3 | 16609 | 3 |
@@ -133,7 +130,7 @@ Modules, each with its count and its figures per instance and in all, with the m
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
 | `stats_counters` | 1 | 2381 | 2 | 2381 | 2 |
 | `capture_unit` | 2 | 1143 | 16 | 2286 | 32 |
-| `core_regs` | 1 | 2180 | 1 | 2180 | 1 |
+| `core_regs` | 1 | 2178 | 1 | 2178 | 1 |
 | `xbar_ctrl` | 2 | 972 | 0 | 1944 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
 | `ring_control` | 16 | 89 | 0 | 1424 | 0 |
@@ -166,7 +163,7 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 56909 | 83640 |
+| TRELLIS_COMB | 56907 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
 | TRELLIS_FF | 47785 | 83640 |
 | TRELLIS_IO | 52 | 365 |

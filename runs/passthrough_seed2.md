@@ -3,7 +3,7 @@
 This record comes from `make full-pnr-seeds` (seeds 1 to 4, four at a time) on a
 clean export of commit 62fb848, whose RTL is that of commit e6d7153. It is one of
 the four seeds of the release run (Run Log, section 20). Seed 1 of the same run
-gave the run of record again to the picosecond (passthrough_seed1.md). The
+gave the record of e6d7153 seed 1 again to the picosecond (passthrough_e6d7153.md). The
 image was synthesized from an export without git, so its build ID reads
 00000000.
 

@@ -357,7 +357,7 @@ ring engine registers the fill flag itself (commit 4b0986e).
 
 With marker_in reading a lane's state with the record and the fill flag
 registered inside the ring engine, seed 1 reached core_clk 92.52 MHz
-(passthrough_seed1.md, the run of record of this round). Synthesis gave
+(passthrough_4b0986e.md, the run of record of that round). Synthesis gave
 53,784 LUT4 positions and 113 EBR and packing 56,882 TRELLIS_COMB (68 %).
 Every shell clock met (rx_sclk 144.40 and 151.38, tx_sclk 128.25 and 159.01,
 usb_clk 128.25 MHz), the time-base check passed in both directions with both
@@ -389,7 +389,7 @@ picosecond.
 
 With 66 x P_M and the ring divider's operand sum registered as well, both
 seeds met every clock with the flow's own bitstream and the run records said
-pass: core_clk 109.04 MHz on seed 1 (passthrough_seed1.md, the run of record)
+pass: core_clk 109.04 MHz on seed 1 (passthrough_e6d7153.md, then the run of record)
 and 110.64 MHz on seed 3, rx_sclk 147.17/150.38 and 146.95/146.13, tx_sclk
 126.82/159.52 and 125.05/159.87, usb_clk 124.91 and 126.89 MHz, 56,909
 TRELLIS_COMB (68 %), 53,811 LUT4 positions and 113 EBR in synthesis, place
@@ -437,3 +437,35 @@ reset copies of the passthrough core (section 21). The rest of `make full`
 was stopped, because its flash and generator steps would have rebuilt the old
 generator image; the long scenarios, coverage and four-state runs were made
 separately on the same RTL (sections 21 and 22).
+
+## 21 Commit 2430c47: generator image met, run of record
+
+With the skew checker's window limits registered and the reset copies in the
+generator core, the generator image of seed 1 met every clock: core_clk
+109.06 MHz, rx_sclk 144.24/150.24, tx_sclk 128.44/164.85, usb_clk
+128.09 MHz, 54,514 TRELLIS_COMB (65 %) and 76 EBR (generator_seed1.md). Its
+time-base check, route check and crossing check passed, and no core_clk
+endpoint had less than 0.83 ns of slack. Seed 2 of the same image was still
+routing with about 52,000 overused wires after 2,000 s of routing when the
+record was written.
+
+The passthrough image of the same commit, seed 1, met every clock as well:
+core_clk 106.11 MHz, rx_sclk 143.51/143.20, tx_sclk 126.63/154.44, usb_clk
+125.27 MHz, 56,907 TRELLIS_COMB and 53,809 LUT4 positions, place and route
+2,006 s, the crossing check passing and the worst core_clk slack 0.58 ns. It
+is the run of record (passthrough_seed1.md). Its only RTL change against
+e6d7153 on this image is a declaration moved in core_regs for Icarus, which
+gave the same cell counts with other LUT contents.
+
+## 22 Coverage, four-state and long scenarios on the RTL of e6d7153
+
+`make tb-coverage` ran all 38 scenarios of tb-full, verif-tb, the fallback
+smoke test and the generator loopback set on coverage-instrumented harnesses:
+all passed and 3,390 of 3,510 RTL lines (96.6 %) were reached against 90 %
+(coverage.md). `make tb-full` passed its 27 passthrough and one fallback
+scenarios, and `make gen-tb` its loopback scenarios. `make fourstate` ran the
+three images in Icarus from power-up and found no unknown output pin or
+enable from reset end (4.22 us) to 20 us after both directions ran
+(153.18 us), and its planted faults were caught (fourstate.md). Icarus first
+refused core_regs, which used status_word two lines above its declaration;
+commit 2430c47 moves the declaration and the run passed again on it.
