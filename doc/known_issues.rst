@@ -298,6 +298,27 @@ test, and are not fixed.
        condition selects a known branch in simulation and stays hidden, and
        the run relies on the power-up values that the RTL and the primitive
        models declare.
+   * - K-59
+     - The smoke test on the synthesized netlist does not pass
+       (runs/netlist-smoke.md, make tb-netlist). Arrays that synthesis
+       places in DP16KD (the host command buffer, the core register file, the
+       statistics tables, the capture buffers) keep their read port enabled in
+       every cycle, so a read meets a write of the same row on the other port.
+       Such a read returns undefined data in the block RAM, while the RTL
+       array returns the old word. With the strict RAM model tb_d0_basic stops
+       at 2.125 us on a collision in the host command buffer; with a model
+       that inverts a colliding read, 14 of 15 tb-smoke scenarios pass and
+       tb_step_large returns a wrong response byte (0x00 for 0x57). Whether
+       the design uses a colliding read in hardware is not settled.
+   * - K-60
+     - The DP16KD simulation model (tests/sim/ecp5) takes "CLKB high at a
+       CLKA edge" as a shared clock, so its collision check fires falsely on
+       the two-clock host FIFOs in the netlist. It has no asynchronous reset,
+       no 36-bit mode and no CLKAMUX/CLKBMUX parameters, which the inferred
+       RAMs of the netlist use; the netlist flow works around each
+       (flow/netlist_cells.v). The netlist simulation has zero delay apart
+       from the reference switch LUT, and its harness takes 15 to 29 minutes
+       to build.
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.
@@ -320,14 +341,25 @@ The parts below are specified but not built.
        (capture, statistics, scheduler, documents) are proposed and not in
        the specification.
 
-1.4 Release Runs Not Yet Made
+1.4 Release Runs
 --------------------------------------------------------------------------------
 
-The release runs of the requirements have not been made: both images on four
-seeds, line coverage of the top-level testbench, the smoke test on the
-synthesized netlist, the four-state run in Icarus after reset, and the routed
-bounds of every clock-domain crossing. The host bridge alone reaches 98.9 %
-line coverage in its own unit tests.
+The release runs below were made, each from a clean export.
+
+* The passthrough image on four seeds (commit 62fb848, RTL of e6d7153): every
+  clock met on all four, core_clk 109.04 to 114.09 MHz (Run Log, section 20),
+  and the run of record of commit 2430c47 (106.11 MHz).
+* The routed bounds of every clock-domain crossing (scripts/check_crossings.py)
+  on all four seeds and on the run of record and the generator image: every
+  crossing listed and within its bound.
+* Line coverage of the top-level testbench: 96.6 % (runs/coverage.md).
+* The four-state run in Icarus after reset: no unknown output in any image
+  (runs/fourstate.md).
+
+The release runs below are not complete. The generator image met every clock
+on seed 1 only; its other seeds were not finished. The smoke test on the
+synthesized netlist does not pass (K-59). The multiboot flash of these
+bitstreams is recorded in the Run Log, section 23.
 
 1.5 Assumptions Not Confirmed
 --------------------------------------------------------------------------------
