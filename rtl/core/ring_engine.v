@@ -389,7 +389,16 @@ module ring_engine #(
 
     assign {arm_offset, arm_delay} = arm_chain[8];
 
-    wire          arm_refused = ctl_busy[arm_lane] || held[arm_lane] || arm_bad;
+    // The lane's busy flag is taken a cycle ahead, in the judge cycle, from
+    // the one-hot lane, so the lane controls' state decode stays off the
+    // accept flags. Only a change that ends in the check cycle itself is
+    // seen as busy one cycle longer, and the arm is then refused.
+    reg           arm_lane_busy;
+
+    always @(posedge clk)
+        arm_lane_busy <= (ctl_busy & arm_hot) != 8'd0;
+
+    wire          arm_refused = arm_lane_busy || held[arm_lane] || arm_bad;
     reg  [7:0]    arm_accept;
     reg  [7:0]    refused_r;
     reg  [7:0]    goal_done;
