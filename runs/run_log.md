@@ -445,9 +445,19 @@ generator core, the generator image of seed 1 met every clock: core_clk
 109.06 MHz, rx_sclk 144.24/150.24, tx_sclk 128.44/164.85, usb_clk
 128.09 MHz, 54,514 TRELLIS_COMB (65 %) and 76 EBR (generator_seed1.md). Its
 time-base check, route check and crossing check passed, and no core_clk
-endpoint had less than 0.83 ns of slack. Seed 2 of the same image was still
-routing with about 52,000 overused wires after 2,000 s of routing when the
-record was written.
+endpoint had less than 0.83 ns of slack. Seed 2 met every clock as well
+(core_clk 117.44 MHz, rx_sclk 144.22/147.82, tx_sclk 126.63/158.20, usb_clk
+124.72 MHz) with its time-base and crossing checks passing, but its router
+needed 4,290 s, with about 52,000 overused wires still left after 2,000 s.
+
+The same seed 1 was then built again in that export by `make flash`, which
+synthesized the generator image anew with build ID 00000000 because the
+export has no git. That netlist, differing only in the build ID constant,
+reached 97.56 MHz: one endpoint at -0.25 ns, the ring engine's arm accept
+flag, reached from a lane control's state through the lane busy select and
+the refusal terms (slack 0.58 to 1.23 ns on the passthrough runs). Commit
+after 2430c47 takes the lane busy flag a cycle ahead from the one-hot lane
+(section 23).
 
 The passthrough image of the same commit, seed 1, met every clock as well:
 core_clk 106.11 MHz, rx_sclk 143.51/143.20, tx_sclk 126.63/154.44, usb_clk
