@@ -467,15 +467,17 @@ is the run of record (passthrough_seed1.md). Its only RTL change against
 e6d7153 on this image is a declaration moved in core_regs for Icarus, which
 gave the same cell counts with other LUT contents.
 
-## 22 Coverage, four-state and long scenarios on the RTL of e6d7153
+## 22 Coverage, four-state and long scenarios
 
 `make tb-coverage` ran all 38 scenarios of tb-full, verif-tb, the fallback
 smoke test and the generator loopback set on coverage-instrumented harnesses:
 all passed and 3,390 of 3,510 RTL lines (96.6 %) were reached against 90 %
-(coverage.md). `make tb-full` passed its 27 passthrough and one fallback
-scenarios, and `make gen-tb` its loopback scenarios. `make fourstate` ran the
+(coverage.md), on the RTL of e6d7153. `make tb-full` passed its 27
+passthrough and one fallback scenarios on the same RTL, and `make gen-tb` its
+loopback scenarios on that of 2430c47. `make fourstate` ran the
 three images in Icarus from power-up and found no unknown output pin or
 enable from reset end (4.22 us) to 20 us after both directions ran
 (153.18 us), and its planted faults were caught (fourstate.md). Icarus first
 refused core_regs, which used status_word two lines above its declaration;
-commit 2430c47 moves the declaration and the run passed again on it.
+commit 2430c47 moves the declaration, and the run passed again on the RTL of
+2430c47, generator core included.
