@@ -47,7 +47,9 @@ synthesis of the passthrough, generator and fallback images with the unit
 table and the device fit check, nextpnr packing of the passthrough image, the
 constraint check, the shell lock against the current shell, the route lock
 and its check on a small placed design, the shell register
-map of all images, the flash layout check and the planted-bug table. A check
+map of all images, the flash layout check, the self-tests of the routed path
+listing, the crossing check and the coverage report, and the planted-bug
+table. A check
 listed in tests/known_misses.txt is reported as a known miss with its reason
 and does not fail the run, but it fails when it starts to pass, so that the
 list is kept true. Logs are in build/logs/. CI runs `.ci/run`, which installs
@@ -66,8 +68,12 @@ slack from the routed SDF (scripts/sdf_paths.py, which must reproduce
 nextpnr's worst path), writes the run records and placement pictures under
 runs/, places and routes the fallback and generator images with the shell
 lock and builds the multiboot flash, and runs the long scenarios of the
-top-level testbench, the generator's loopback scenarios and the long host
-bridge seed sweep. After a change of the shell, `make full-pnr SHELL_LOCK=`
+top-level testbench, the generator's loopback scenarios, the long host
+bridge seed sweep, line coverage of the testbench (`make tb-coverage`), the
+four-state run in Icarus (`make fourstate`) and the testbench on the
+synthesized netlist (`make tb-netlist`). Each passthrough run also checks the
+routed delay of every clock-domain crossing against the Clock and Reset Plan
+(scripts/check_crossings.py). After a change of the shell, `make full-pnr SHELL_LOCK=`
 followed by `make shell-lock` and `make shell-routes` writes new placement and
 route locks from the routed passthrough image.
 
@@ -86,15 +92,18 @@ names another run. Place-and-route figures name their run record.
 | Bit-exact reference model of the passthrough and generator images | `make model-test`: 76 unit tests and four hand-worked cases in tests/cases/ |
 | Top-level testbench compares every output bit with the model | `make tb-smoke`: 16 scenarios of the passthrough image and the fallback image; `make tb-full` adds 12 long ones; `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases; 60,792 after a relock at D = 60,000; LATENCY reads 792 |
-| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,909 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,811 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
-| Every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record: commit e6d7153, seed 1, with the shell and route locks and the flow's own bitstream (runs/passthrough_seed1.md): core_clk 109.04, rxa/rxb_sclk 147.17/150.38, txa/txb_sclk 126.82/159.52, usb_clk 124.91 MHz, time-base check passed in both directions; seed 3 of the same commit 110.64 MHz core_clk, seeds 1 and 2 of commit 7c5b93c 100.84 and 105.21 (runs/run_log.md, sections 18 and 19). Least margin: txa_sclk, 125.05 MHz on seed 3 (Known Issues, K-53) |
+| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,907 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,809 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
+| Every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record: commit 2430c47, seed 1, with the shell and route locks and the flow's own bitstream (runs/passthrough_seed1.md): core_clk 106.11, rxa/rxb_sclk 143.51/143.20, txa/txb_sclk 126.63/154.44, usb_clk 125.27 MHz, time-base check passed in both directions. Release run of the same passthrough logic (commit 62fb848, RTL of e6d7153) on seeds 1 to 4: every clock met on all four, core_clk 109.04, 114.09, 110.64 and 112.97 MHz (runs/run_log.md, section 20). Generator image of 2430c47: seeds 1 and 2 met (core_clk 109.06 and 117.44 MHz, runs/generator_seed1.md). Least margin: txa_sclk, 125.05 MHz on seed 3 (Known Issues, K-53) |
 | Core units alone at 133 MHz | Ring engine 142.4 to 146.3 MHz, core_regs 155.1 to 156.3, crossbar control 154.6 to 158.7, capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 on seeds 1 to 3 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 44 of 48 cycles with eight second reads in one tick |
 | Triggered block capture, statistics and scheduler, generator image | Unit tests and top-level scenarios against the model (capture window, readout and re-arm; scheduled step and map; counters; generator loopback with known skew and BIP errors, clock stop and resets) |
 | Step and map arms never both take effect | verif-arm-window sweeps the arm over every cycle around the map's arm and evaluation |
-| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed1.md) and on every locked run since commit 9c9d787 (runs/run_log.md, sections 10 to 19); time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
-| Time-base hop reference residual within 0.25 ns | The route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns; residual 0.04 to 0.21 ns in both directions of the passthrough and generator images (runs/run_log.md, sections 12 and 14 to 19) |
+| Receive, transmit and USB clocks with real I/O | Met on the run of record (runs/passthrough_seed1.md) and on every locked run since commit 9c9d787 (runs/run_log.md, sections 10 to 21); time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
+| Time-base hop reference residual within 0.25 ns | The route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns; residual 0.04 to 0.21 ns in both directions of the passthrough and generator images (runs/run_log.md, sections 12 and 14 to 21) |
 | Bitstream packed when timing fails | The flow packs and marks the run failed (flow-selftest, every run record since) |
 | Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from a routed passthrough build; all 31,739 shell and carry feed cells on the same BEL in the routed passthrough, generator and fallback images (scripts/shell_compare.py, runs/run_log.md, sections 9 to 11 and 15) |
+| Every clock-domain crossing listed and bounded in the routed delays | scripts/check_crossings.py, run by `make full-pnr`: every register path between two clocks is covered by a row of the Clock and Reset Plan, section 6.2, and every bounded row is within its bound, on the run of record, the four release seeds and the generator image (runs/passthrough_seed1_crossings.txt); each clock pair's worst path equals nextpnr's |
+| Line coverage of the top-level testbench at least 90 % | 96.6 % of RTL lines over 38 scenarios (`make tb-coverage`, runs/coverage.md) |
+| No unknown output after reset in a four-state run | `make fourstate`: all three images in Icarus from power-up through their own PLL lock, no unknown pin or enable from reset end to 20 us after both directions run (runs/fourstate.md) |
 | Multiboot flash | `make flash` built the flash from the three routed bitstreams of commit 9c9d787 with ecpmulti and its layout check passed (runs/run_log.md, section 11); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
@@ -105,8 +114,9 @@ names another run. Place-and-route figures name their run record.
 
 | Item | State |
 |---|---|
-| LUT estimate of about 46,000 | 53,784 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
+| LUT estimate of about 46,000 | 53,809 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
 | Record stalls beyond the interface bound, fill split at a relock | Listed misses verif-deadline and verif-relock-split (K-11, K-25) |
-| Release runs (four seeds, coverage, netlist smoke test, four-state run, routed crossing bounds) | Not made (Known Issues, section 1.4) |
+| Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it; with a model that inverts such reads 14 of 15 tb-smoke scenarios pass and tb_step_large returns one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
+| Generator image on four seeds, release from a clean checkout in one `make full` | Generator seeds 1 and 2 only; the release run was made in parts (Known Issues, section 1.4) |
 
 Every open item, weakness and unconfirmed assumption is in doc/known_issues.rst.
