@@ -318,7 +318,9 @@ test, and are not fixed.
        RAMs of the netlist use; the netlist flow works around each
        (flow/netlist_cells.v). The netlist simulation has zero delay apart
        from the reference switch LUT, and its harness takes 15 to 29 minutes
-       to build.
+       to build. The RAM models of flow/netlist_cells.v repeat one another and
+       parts of the DP16KD model (the largest pairs of the duplicates listing
+       of this change).
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.
