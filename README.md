@@ -82,7 +82,7 @@ Icarus Verilog 13 and Python 3.11 (standard library only).
 
 ## Status
 
-Test figures below come from `make test` on commit 4b0986e (46 checks passed, 0 failed, two listed misses) unless a row
+Test figures below come from `make test` on commit 6ce8203 (48 checks passed, 0 failed, two listed misses) unless a row
 names another run. Place-and-route figures name their run record.
 
 ### Met
@@ -107,7 +107,7 @@ names another run. Place-and-route figures name their run record.
 | Multiboot flash | `make flash` built the flash from the three routed bitstreams of commit 9c9d787 with ecpmulti and its layout check passed (runs/run_log.md, section 11); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
-| CI | `.ci/run` on a clean clone with an empty HOME: 46 passed, 0 failed, 648 s on commit 4b0986e (two listed misses) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 48 passed, 0 failed, 775 s on commit 6ce8203 (two listed misses) |
 | Planted bugs caught | `make planted-bugs`: 16 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL |
 
 ### Open
