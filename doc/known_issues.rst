@@ -257,8 +257,9 @@ test, and are not fixed.
        (about 110 lines, the largest pair in the duplicates listing of this
        change), so that nextpnr can run it without the repository's scripts.
    * - K-53
-     - txa_sclk keeps the least margin of all clocks: 125.05 to 128.25 MHz
-       against 125 on every locked run since commit 4b0986e, against 146 to
+     - txa_sclk keeps the least margin of all clocks and missed on seed 1 of
+       commit 0e941d7 (124.55 MHz, Run Log, section 23): 125.05 to 128.25 MHz
+       against 125 on every other locked run since commit 4b0986e, against 146 to
        165 MHz for txb_sclk (Run Log, sections 17 to 19). The path is the
        transmit time base's load compare, new offset and turn compare, two
        carry chains and three LUT levels in 8.0 ns, on shell sites that the

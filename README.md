@@ -93,7 +93,7 @@ names another run. Place-and-route figures name their run record.
 | Top-level testbench compares every output bit with the model | `make tb-smoke`: 16 scenarios of the passthrough image and the fallback image; `make tb-full` adds 12 long ones; `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases; 60,792 after a relock at D = 60,000; LATENCY reads 792 |
 | At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 56,907 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,809 LUT4 positions and 113 EBR in synthesis, against 63,950 (76 %) on the run of commit 9c9d787 (runs/passthrough_seed1.md) |
-| Every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record: commit 2430c47, seed 1, with the shell and route locks and the flow's own bitstream (runs/passthrough_seed1.md): core_clk 106.11, rxa/rxb_sclk 143.51/143.20, txa/txb_sclk 126.63/154.44, usb_clk 125.27 MHz, time-base check passed in both directions. Release run of the same passthrough logic (commit 62fb848, RTL of e6d7153) on seeds 1 to 4: every clock met on all four, core_clk 109.04, 114.09, 110.64 and 112.97 MHz (runs/run_log.md, section 20). Generator image of 2430c47: seeds 1 and 2 met (core_clk 109.06 and 117.44 MHz, runs/generator_seed1.md). Least margin: txa_sclk, 125.05 MHz on seed 3 (Known Issues, K-53) |
+| Every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record: commit 2430c47, seed 1, with the shell and route locks and the flow's own bitstream (runs/passthrough_seed1.md): core_clk 106.11, rxa/rxb_sclk 143.51/143.20, txa/txb_sclk 126.63/154.44, usb_clk 125.27 MHz, time-base check passed in both directions. Release run of the same passthrough logic (commit 62fb848, RTL of e6d7153) on seeds 1 to 4: every clock met on all four, core_clk 109.04, 114.09, 110.64 and 112.97 MHz (runs/run_log.md, section 20). Generator image of 2430c47: seeds 1 and 2 met (core_clk 109.06 and 117.44 MHz, runs/generator_2430c47.md). Landed RTL (commit 0e941d7): passthrough seeds 2 and 3 met every clock (core_clk 113.19 and 111.84 MHz) and seed 1 missed txa_sclk at 124.55 MHz (core_clk 116.37), generator seed 1 met (112.88 MHz, runs/generator_seed1.md; runs/run_log.md, section 23). Least margin: txa_sclk (Known Issues, K-53) |
 | Core units alone at 133 MHz | Ring engine 142.4 to 146.3 MHz, core_regs 155.1 to 156.3, crossbar control 154.6 to 158.7, capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 on seeds 1 to 3 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 44 of 48 cycles with eight second reads in one tick |
 | Triggered block capture, statistics and scheduler, generator image | Unit tests and top-level scenarios against the model (capture window, readout and re-arm; scheduled step and map; counters; generator loopback with known skew and BIP errors, clock stop and resets) |
 | Step and map arms never both take effect | verif-arm-window sweeps the arm over every cycle around the map's arm and evaluation |

@@ -3,7 +3,7 @@
 This record comes from the generator image's place and route with the shell
 lock (`make BUILD/images/pnr/generator_top/image.bit SEED=1`) on a clean
 export of commit 9c9d787 (Run Log, section 11). The generator image's
-current record is generator_seed1.md. The core_clk path runs
+current record is generator_seed1.md (commit 0e941d7). The core_clk path runs
 through the crossbar evaluation of direction AB, from the lane index through
 the offset and window arithmetic into switch_offset (12.64 ns, 4.85 ns of
 logic), and the BA reference residual fails because the lock places the

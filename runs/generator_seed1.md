@@ -2,21 +2,17 @@
 
 This record comes from the generator image's place and route with the shell
 and route locks (`make BUILD/images/pnr/generator_top/image.bit SEED=1`) on a
-clean export of commit 2430c47 (build ID 2430c47d). The make process was
-stopped by mistake while nextpnr ran, so the stage kept no run time, but
-flow/pnr.sh ran to its end and packed the bitstream; this record was then
-written by scripts/run_record.py from the run's outputs. The time-base check,
-the route check and the crossing check passed on the same outputs, and the
-core_clk listing found no endpoint below 0.5 ns of slack (worst 0.83 ns).
-Seed 2 met every clock too, core_clk 117.44 MHz, after 4,290 s of routing
-(Run Log, section 21). The generator image
-of commit 62fb848 reached 87.76 MHz in its skew checkers, which 2430c47
-registers.
+clean export of commit 0e941d7 (build ID 0e941d72), whose RTL is that of the
+landed design. The record was written by scripts/run_record.py from the run's
+outputs, and the time-base check, the route check and the crossing check
+passed on them. No core_clk endpoint is below 0.5 ns of slack (worst
+1.14 ns). The records of commit 2430c47 (seeds 1 and 2) are in
+generator_2430c47.md and the Run Log, section 21.
 
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1398902 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1396788 bytes).
 
 ## Tools and options
 
@@ -27,7 +23,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 1 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | not measured |
+| place and route time | 3321 s |
 
 ## Timing
 
@@ -35,12 +31,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 109.06 | met |
-| `usb_clk` | 60.00 | 128.09 | met |
-| `shell.rxa_sclk` | 125.00 | 144.24 | met |
-| `shell.rxb_sclk` | 125.00 | 150.24 | met |
-| `shell.txa_sclk` | 125.00 | 128.44 | met |
-| `shell.txb_sclk` | 125.00 | 164.85 | met |
+| `core_clk` | 100.00 | 112.88 | met |
+| `usb_clk` | 60.00 | 126.61 | met |
+| `shell.rxa_sclk` | 125.00 | 148.02 | met |
+| `shell.rxb_sclk` | 125.00 | 148.21 | met |
+| `shell.txa_sclk` | 125.00 | 126.77 | met |
+| `shell.txb_sclk` | 125.00 | 164.83 | met |
 
 ## Hold
 
@@ -53,9 +49,9 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 | Direction | Edge | Route | Setup | Hold |
 |---|---|---|---|---|
 | ab | fall | 1.207 | 1.84 | 4.99 |
-| ab | rise | 1.250 | 1.80 | 5.03 |
-| ba | fall | 1.023 | 2.02 | 4.81 |
-| ba | rise | 0.995 | 2.05 | 4.78 |
+| ab | rise | 1.249 | 1.80 | 5.03 |
+| ba | fall | 1.030 | 2.02 | 4.81 |
+| ba | rise | 0.986 | 2.06 | 4.77 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
 
@@ -71,7 +67,7 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Unit | Count | LUT4 estimate | LUT4 | EBR estimate | EBR | Modules |
 |---|---|---|---|---|---|---|
 | Lane receiver, block lock, gearbox | 16 | 7200 | 7868 | 0 | 0 | `cdc_async_fifo` x2 `lane_rx` x16 `rx_direction` x2 |
-| Skew ring, bit shifter, ramp | 16 | 12800 | 15152 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
+| Skew ring, bit shifter, ramp | 16 | 12800 | 15164 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
 | Marker lock, rewrite, BIP | 16 | 9600 | 9806 | 16 | 0 | `marker_engine_out` x2 `marker_in` x4 |
 | Lane crossbar | 2 | 2400 | 5026 | 0 | 0 | `core_direction` x2 `ring_switch` x16 `xbar_ctrl` x2 |
 | Lane transmitter, gearbox | 16 | 5600 | 7002 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
@@ -82,24 +78,24 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Other, block generator and skew checker | - | - | 3000 | - | 0 | `gen_skew` x2 `gen_source` x2 |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 52 | - | 0 | `core_generator` `generator_top` `reset_copy` x5 `shell` |
-| total |  | 46000 | 51816 | 124 | 76 |  |
+| total |  | 46000 | 51828 | 124 | 76 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 35207 | 33391 | 73 |
+| core | 35219 | 33393 | 73 |
 | shell | 16609 | 13688 | 3 |
-| total | 51816 | 47079 | 76 |
+| total | 51828 | 47081 | 76 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `generator_top` | 1 | 51816 | 76 | 51816 | 76 |
-| `core_generator` | 1 | 35207 | 73 | 35207 | 73 |
-| `core_direction` | 2 | 14659 | 36 | 29318 | 72 |
-| `ring_engine` | 2 | 9088 | 36 | 18176 | 72 |
+| `generator_top` | 1 | 51828 | 76 | 51828 | 76 |
+| `core_generator` | 1 | 35219 | 73 | 35219 | 73 |
+| `core_direction` | 2 | 14665 | 36 | 29330 | 72 |
+| `ring_engine` | 2 | 9094 | 36 | 18188 | 72 |
 | `shell` | 1 | 16609 | 3 | 16609 | 3 |
 | `marker_engine_out` | 2 | 4237 | 0 | 8474 | 0 |
 | `rx_direction` | 2 | 3934 | 0 | 7868 | 0 |
@@ -142,9 +138,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 54514 | 83640 |
+| TRELLIS_COMB | 54526 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47079 | 83640 |
+| TRELLIS_FF | 47081 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 836 | 10455 |
 

@@ -481,3 +481,24 @@ enable from reset end (4.22 us) to 20 us after both directions ran
 refused core_regs, which used status_word two lines above its declaration;
 commit 2430c47 moves the declaration, and the run passed again on the RTL of
 2430c47, generator core included.
+
+## 23 Commit 0e941d7, the landed RTL
+
+The export of commit 0e941d7 (lane busy flag of an arm taken a cycle ahead)
+was placed and routed on passthrough seeds 1 to 3 and generator seed 1:
+
+| Image, seed | core_clk | rxa/rxb_sclk | txa/txb_sclk | usb_clk | Result |
+|---|---|---|---|---|---|
+| passthrough 1 | 116.37 | 143.51/151.38 | 124.55/158.78 | 125.11 | failed, txa_sclk |
+| passthrough 2 | 113.19 | 143.51/150.24 | 125.47/156.25 | 127.88 | pass |
+| passthrough 3 | 111.84 | 144.22/149.21 | 126.63/158.20 | 125.47 | pass |
+| generator 1 | 112.88 | 148.02/148.21 | 126.77/164.83 | 126.61 | pass |
+
+Seed 1 missed txa_sclk by 0.03 ns in the transmit time base's load and turn
+arithmetic (8.03 ns, routes of 2.15, 1.68 and 1.59 ns on locked shell sites),
+the path of K-53, while its core_clk rose to 116.37 MHz. Seeds 2 and 3 and
+the generator image met every clock, with their time-base checks passing;
+the crossing check passed on seed 1 and on the generator image. The records
+of these seeds were not copied into runs/ beyond the generator record
+(generator_seed1.md) before the close. The multiboot flash of these
+bitstreams was not built.
