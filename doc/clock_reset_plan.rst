@@ -194,7 +194,7 @@ site. Both ECLKSYNCB of a receive bank share one STOP signal.
 
 The IDDRX2F of a receive lane is therefore clocked by two edge clocks, ECLK
 from rxa_sync and SCLK derived from rxa_divider_sync. Their insertion delays
-are assumed to match, and no run checks that assumption.
+are assumed to match, and no run checks that assumption (Known Issues, K-62).
 
 5 Time-Base Link and Strobe Capture
 ================================================================================

@@ -48,29 +48,44 @@ and-route run today.
 
 Each lane runs at 500 Mb/s, so a bit lasts 2 ns. The forwarded clock is a DDR
 clock at 250 MHz that rises at the centre of even bits and falls at the centre
-of odd bits at the connector. The data pins enter their IDDRX2F directly,
+of odd bits at the connector. An even bit is one with even T (Specification,
+section 3.1). The data pins enter their IDDRX2F directly,
 without a delay element, and the clock enters through the PCLKT pin of the bank
 and an ECLKSYNCB. The sampling point therefore sits at the bit centre plus the
 difference between the edge-clock insertion delay and the data input delay. The
-budget is listed below.
+budget of each side of the sampling point is listed below.
 
-===========================================  =======  ===============================
-Item                                         Value    Note
-===========================================  =======  ===============================
-Half bit each side of the centre             1.0 ns
-Clock to data skew at the connector          0.2 ns   assumed, board routing included
-Edge-clock insertion minus data input delay  unknown  not reported by any run
-Setup and hold of the IDDRX2F                unknown  not reported by any run
-===========================================  =======  ===============================
+===========================================  ========  ==========================================
+Item                                         Value     Source
+===========================================  ========  ==========================================
+Half bit each side of the centre             1.000 ns
+Clock to data skew at the connector          0.200 ns  assumed, board routing included
+IDDRX2F setup at DI before ECLK              0.284 ns  Trellis timing database, speed grade 8
+IDDRX2F hold at DI after ECLK                0.098 ns  Trellis timing database, speed grade 8
+LVDS input buffer, pad to PADDI              0.437 ns  Trellis timing database, speed grade 8
+Edge-clock insertion minus data input delay  unknown   not in the database, no run reports it
+Room for an earlier sampling point           0.516 ns  1.000 - 0.200 - 0.284, setup side
+Room for a later sampling point              0.702 ns  1.000 - 0.200 - 0.098, hold side
+===========================================  ========  ==========================================
+
+The input buffer delay lies in both the clock and the data path and cancels.
+The data pins have no delay element, so the edge-clock insertion from the clock
+buffer through the ECLKSYNCB to the IDDRX2F, less the route from the data
+buffer to DI, moves the sampling point later by its full value. The capture
+holds when that difference lies between -0.516 ns and +0.702 ns. No device data
+bounds it, so the budget is not closed (Known Issues, K-61).
 
 2.2 Lane Outputs
 --------------------------------------------------------------------------------
 
 The output bits change on the edges of the transmit edge clock, which the
 transmit PLL places on the boundaries of the received bits (Clock and Reset
-Plan, section 2). The forwarded clock is an ODDRX2F pattern that rises at the
-start of every even bit, delayed by 40 DELAYG taps so that its edges sit at the
-centre of the output bits. At 25 ps per tap (assumed) this is 1 ns. The skew
+Plan, section 2). An even output bit is one with even output position n
+(Specification, section 3.2), and it leaves while an even input bit arrives, so
+the forwarded clocks of the input and the output rise together. The output
+forwarded clock is an ODDRX2F pattern that rises at the start of every even
+bit, delayed by 40 DELAYG taps so that its edges sit at the centre of the
+output bits. At 25 ps per tap (assumed) this is 1 ns. The skew
 between the clock pair and the data pairs at the connector depends on the
 board, which is assumed to match the pairs.
 
@@ -172,6 +187,8 @@ rules below apply per lane.
 * Words are ignored while the write side of the FIFO is held (core reset,
   transmit reset or power-up), and a word in the first cycle after that is
   taken. A core reset discards all words written before it.
+* The underflow flags can be set around every transmit gearing restart
+  (power-up, clock return and transmit reset).
 
 3.4 Register Port
 --------------------------------------------------------------------------------
@@ -466,7 +483,8 @@ Offset  Name             Access  Reset  Content
 0x10    SCHED_HEAD       RO      0      [8:0] entries fired or dropped since the start
 0x14    SCHED_POSITION   RO      0      [15:0] n, records of the key lane since its last
                                         tagged marker, [31:16] m, tagged markers of the key
-                                        lane since the start, both saturating
+                                        lane since the start, both saturating, counted only
+                                        while the table runs and kept after it stops
 0x18    SCHED_OVERRIDES  RW      0      [15:0] entries dropped since the last write, a write
                                         clears
 0x20    SCHED_INDEX      RW      0      [7:0] table entry that 0x24 to 0x2C address

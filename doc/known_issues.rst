@@ -36,6 +36,16 @@ The targets below are not met.
        side of the shell (7,002 against 5,600). The marker engines (9,140
        against 9,600) and the statistics unit (3,409 against 4,000) are
        within theirs. The EBR figure meets 124.
+   * - K-61
+     - A closed timing budget of the lane inputs
+     - Not met. The Interface Specification, section 2.1, gives the IDDRX2F
+       setup (0.284 ns) and hold (0.098 ns) from the Trellis timing database
+       for speed grade 8 and leaves 0.516 ns of room for an earlier and
+       0.702 ns for a later sampling point. The edge-clock insertion minus
+       the data input delay decides where the sampling point lies. It is not
+       in the database and nextpnr 0.11.1 reports no delay on edge clocks, so
+       no figure bounds it. A DELAYG on each data pin, or a measurement on
+       the board, would close the budget.
 
 1.2 Weaknesses
 --------------------------------------------------------------------------------
@@ -401,6 +411,14 @@ have not been confirmed on hardware.
      - The USB FIFO chip's timing (outputs 7.15 ns after its clock, 8 ns
        setup) and the board skew of the LVDS pairs (0.2 ns).
      - Marked as assumed in the I/O timing budget. No run checks them.
+   * - K-62
+     - The two edge clocks of each receive IDDRX2F have equal insertion
+       delays: ECLK from the bank's first ECLKSYNCB, and SCLK from the second
+       ECLKSYNCB on the same clock pin through the CLKDIVF (Clock and Reset
+       Plan, section 4).
+     - The transfer from the ECLK to the SCLK registers inside each IDDRX2F
+       rests on it. nextpnr 0.11.1 reports no delay on edge clocks and no
+       run checks it.
 
 2 Closed Items
 ================================================================================

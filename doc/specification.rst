@@ -220,12 +220,14 @@ bit first, and hunts for block lock as in IEEE 802.3 clause 49. The receiver
 tests one block phase at a time, and a sync header is valid when its two bits
 differ.
 
-* While hunting, an invalid header moves the tested phase by one bit and
-  restarts the count. 64 consecutive valid headers lock the lane, and the block
-  with the 64th valid header is the first locked block.
+* After a reset of the receivers the hunt starts at phase 0.
+* While hunting, an invalid header moves the tested phase one bit later and
+  restarts the count, so the next tested block starts 67 bits after the start of
+  the last one. 64 consecutive valid headers lock the lane, and the block with
+  the 64th valid header is the first locked block.
 * While locked, headers are counted in windows of 64, the first window starting
   with the first header after lock. The 16th invalid header within one window
-  unlocks the lane and moves the phase by one bit. Its block is the first
+  unlocks the lane and moves the phase one bit later. Its block is the first
   unlocked block.
 
 The block phase ph (0 to 65) is the position of block starts within a slot. The
@@ -321,7 +323,10 @@ OUT_FLAGS bit 2. When all lanes pass, the map is accepted and each changing lane
 is asked to switch. When no lane fails but a changing lane is still completing
 the switch of an earlier map, the map stays pending and is evaluated again at
 the next mid-interval. Such a lane is checked against the source and offset it
-has until that switch completes. Accepting and refusing set their XBAR_CTRL bits without clearing
+has until that switch completes. A lane that is still completing a switch counts
+as changing only when the map names a source other than its XBAR_MAP source.
+Otherwise the map does not wait for it, and the lane ends on the source of the
+earlier switch. Accepting and refusing set their XBAR_CTRL bits without clearing
 each other.
 
 6.2 Switch
@@ -733,8 +738,12 @@ rxa, rxb  The lane receivers and the record FIFO of that direction are held, its
           read 0, and the core holds the direction in reset (its registers read reset values, writes
           are discarded). The transmitter of the direction (txb for rxa) stays loaded and sends the
           idle stream with underflow flags. T keeps counting, so after the release the lanes hunt
-          again and the direction resumes as after a core reset, with the same latency.
-txa, txb  The transmitter of that direction is held in reset and its pins stop. After the release
+          again and the direction resumes as after a core reset, with the same latency. At the
+          core ports <d>_run falls 2 core cycles after the cycle in which the register bus
+          acknowledges the write that sets the bit, and rises 7 core cycles after the acknowledge
+          of the write that clears it, while rx_sclk runs.
+txa, txb  The transmitter of that direction is held in reset, and its data and clock pins stop
+          toggling at a level that is not defined. After the release
           the supervisor waits for PLL lock, restarts the transmit gearing and reloads the time base
           (section 11.1). Words from the core are discarded meanwhile, and the underflow flags can
           be set around the restart. The latency afterwards is unchanged to the bit. The receive
@@ -878,9 +887,12 @@ difference back into the window after 62 intervals. A skew counts as valid from
 its measurement until lane j or lane 0 leaves LOCKED. Lane 0 reads skew 0 and
 is valid from its first tagged marker. Each measurement is counted in
 SKEW_COUNT, and MARKER_POS holds the slot and phase of the lane's last tagged
-marker. A step of k bits on a lane of the far side moves its skew by k from the
-first marker sent after the change, and a step that is not a whole number of
-blocks makes the receiving lane lose block lock first.
+marker. A step of k bits on a lane of the far side moves that lane's markers,
+so the checker's marker engine (section 5) misses them and returns the lane to
+HUNT at the fourth miss, and its skew is not valid from then on. The new skew,
+moved by k, is measured at the lane's first tagged marker after it is LOCKED
+again. A step that is not a whole number of blocks makes the receiving lane
+lose block lock first.
 
 A reset of a direction (core reset, DOMAIN_RESET of its receive domain, or a
 stop of its run at a clock loss) resets its generator, its direction core and
@@ -960,7 +972,8 @@ the smaller of CAP_PRE and 4,096 - N_post, so that a window never holds more
 than 4,096 entries. The window then holds up to N_pre entries before the trigger
 record, counted only from the first record taken after the arm, and N_post
 entries from the trigger record on, the trigger record first. With N_post = 0
-the trigger record is not taken and the window ends before it.
+the trigger record is not taken and the window ends before it, so CAP_COUNT
+bits [28:16] equal bits [12:0].
 
 Triggers. A taken record triggers an armed unit when its lane is enabled in
 CAP_ENABLE bits [15:8] and one of the enabled conditions below holds.
@@ -1093,6 +1106,9 @@ the high word of the same counter returns the kept bits, so the two halves
 belong to one value. A read of any other high word returns its bits 47:32 at
 that read. IN_BLOCKS wraps after about one year of traffic.
 
+A word that the core discards at a reset of its direction can still count in
+OUT_FILL, OUT_MARKERS and OUT_BIP_ERRORS.
+
 A write of STATS_CTRL bit 0 clears all counters of its direction in the cycle
 of the write, and an event in that cycle is lost. Until the scan has passed a
 cleared word, a read returns the tally alone.
@@ -1118,7 +1134,8 @@ the start. Every record of the key lane that passes the input side, locked or
 not, adds one to n, and a tagged marker of the key lane adds one to m and sets
 n to 0. A miss or a lock loss of the key lane therefore does not advance m, and
 the unit's own steps and maps do not move the position. While m is 0, n counts
-the records since the start.
+the records since the start. The position counts only while the table runs and
+keeps its value after the table stops.
 
 An impairment is made of the entries that write the registers a host would
 write. A step is STEP_DELAY, STEP_POS and CHANGE_CTRL with bit 0 at one point,
