@@ -39,13 +39,14 @@ shelltx-synth:
 # Unit tests
 # ----------------------------------------------------------------------------
 # Runs: usual CLKDIVF phase, other phase, restart into the other phase from
-# each, and fallback at an even and an odd marker period with the idle
-# stream checked outside the simulator.
+# each, 128 restarts that step the strobe through every cycle around
+# phase_ready, and fallback at an even and an odd marker period with the
+# idle stream checked outside the simulator.
 shelltx-unit:
 	@mkdir -p $(SHELLTX)/unit
 	iverilog -g2012 -Irtl/common -o $(SHELLTX)/unit/tb.vvp $(SHELLTX_TB) $(SHELLTX_RTL) $(SHELLTX_SIM)
 	@status=0; \
-	for run in usual:"" alt:+alt restart:+restart alt_restart:"+alt +restart" \
+	for run in usual:"" alt:+alt restart:+restart alt_restart:"+alt +restart" sweep:+sweep \
 	           fallback:"+fallback +dump=$(SHELLTX)/unit/idle.txt" \
 	           fallback_odd:"+fallback +period=129 +dump=$(SHELLTX)/unit/idle_odd.txt"; do \
 	    name=$${run%%:*}; arguments=$${run#*:}; \

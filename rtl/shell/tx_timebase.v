@@ -137,6 +137,26 @@ module tx_timebase #(
         seen_offset <= phase_alt ? capture_rise_offset : capture_fall_offset;
     end
 
+    // A load waits until load_slot, and load_fetch a cycle behind it, were
+    // formed from the capture set and the constant of the final phase_alt.
+    // In the other phase the falling-edge set takes the strobe 1 ns before
+    // the next launch, with a hold margin that no check covers.
+    reg        seen_settled;
+    reg        sum_settled;
+    reg        load_settled;
+
+    always @(posedge tx_sclk) begin
+        if (tx_rst) begin
+            seen_settled <= 1'b0;
+            sum_settled  <= 1'b0;
+            load_settled <= 1'b0;
+        end else begin
+            seen_settled <= phase_ready;
+            sum_settled  <= seen_settled;
+            load_settled <= sum_settled;
+        end
+    end
+
     wire [31:0] add_slot   = phase_alt ? RISE_SLOT[31:0]  : FALL_SLOT[31:0];
     wire [7:0]  add_offset = phase_alt ? RISE_OFFSET[7:0] : FALL_OFFSET[7:0];
 
@@ -153,7 +173,7 @@ module tx_timebase #(
         if (tx_rst)
             load_event <= 1'b0;
         else
-            load_event <= strobe_seen && !strobe_last && phase_ready && !fallback;
+            load_event <= strobe_seen && !strobe_last && load_settled && !fallback;
         sum_slot    <= seen_slot + add_slot;
         sum_offset  <= {1'b0, seen_offset} + add_offset;
         load_slot   <= sum_slot + {31'd0, sum_wrap};

@@ -26,7 +26,7 @@ SOURCES = [
 ]
 BENCH = "tests/unit/shelltx/tb_tx_direction.sv"
 CHECKER = "tests/unit/shelltx/check_idle.py"
-RUNS = [[], ["+alt"], ["+restart"], ["+alt", "+restart"], ["+fallback"]]
+RUNS = [[], ["+alt"], ["+restart"], ["+alt", "+restart"], ["+sweep"], ["+fallback"]]
 
 # name, file, [(old, new), ...]
 MUTATIONS = [
@@ -41,6 +41,9 @@ MUTATIONS = [
      [("LOAD_FALL = TB_TRIM + 22", "LOAD_FALL = TB_TRIM + 24")]),
     ("phase-sense", "rtl/shell/tx_timebase.v",
      [("phase_alt   <= !phase_sync;", "phase_alt   <= phase_sync;")]),
+    ("load-unsettled", "rtl/shell/tx_timebase.v",
+     [("strobe_seen && !strobe_last && load_settled && !fallback",
+       "strobe_seen && !strobe_last && phase_ready && !fallback")]),
     ("fetch-late", "rtl/shell/tx_timebase.v",
      [("(offset_new == 7'd56) || (offset_new == 7'd58)", "(offset_new == 7'd60) || (offset_new == 7'd62)")]),
     ("late-kept", "rtl/shell/lane_tx.v",

@@ -35,6 +35,7 @@ module tb_tx_direction;
     bit alt_phase;
     bit fallback_run;
     bit restart_run;
+    bit sweep_run;
     int errors;
 
     function automatic real t_in(input longint bit_index);
@@ -145,7 +146,7 @@ module tb_tx_direction;
         longint value;
         if (rx_edge % PERIOD == PERIOD / 2) begin
             value = 4 * (rx_edge + PERIOD / 2);
-            if (rx_edge + PERIOD / 2 == WRONG_K)
+            if (rx_edge + PERIOD / 2 == WRONG_K && !sweep_run)
                 value = value + 4;
             tb_slot   <= value / 66;
             tb_offset <= value % 66;
@@ -406,6 +407,109 @@ module tb_tx_direction;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restart sweep
+    // ------------------------------------------------------------------------
+    // The transmit reset is released 0 to 63 tx_sclk cycles after a strobe
+    // launch, so that over one sweep the first strobe seen after a restart
+    // falls in every cycle around the rise of phase_ready. The time base is
+    // read inside the transmitter and must stand at the same place against T
+    // after every restart, in both CLKDIVF phases.
+    int     sweep_delay;
+    int     sweep_together [0:1];
+    int     sweep_together_at [0:1];
+    longint sweep_reference;
+    bit     sweep_referenced = 1'b0;
+    bit     ready_last = 1'b0;
+
+    // strobe_seen and phase_ready rising on the same edge
+    always @(negedge tx_sclk) begin
+        if (sweep_run && dut.timebase.phase_ready && !ready_last &&
+            dut.timebase.strobe_seen && !dut.timebase.strobe_last) begin
+            sweep_together[dut.timebase.phase_alt]++;
+            sweep_together_at[dut.timebase.phase_alt] = sweep_delay;
+        end
+        ready_last <= dut.timebase.phase_ready;
+    end
+
+    task automatic restart_after_strobe(input bit other, input int delay);
+        begin
+            tx_rst = 1'b1;
+            #100.0;
+            start_divider(other);
+            repeat (4) @(posedge tx_sclk);
+            do @(posedge rx_sclk); while (rx_edge % PERIOD != 0);
+            repeat (delay + 1) @(posedge tx_sclk);
+            #1.0;
+            tx_rst = 1'b0;
+        end
+    endtask
+
+    task automatic check_restart(input bit other, input int delay);
+        longint position;
+        string phase_name;
+        int cycles;
+        begin
+            phase_name = other ? "other" : "usual";
+            cycles = 0;
+            while (tb_loaded !== 1'b1 && cycles < 3 * PERIOD) begin
+                @(negedge tx_sclk);
+                cycles++;
+            end
+
+            // bit position of the count against T at the last rising edge
+            @(negedge tx_sclk);
+            position = 66 * longint'(dut.timebase.slot) + longint'(dut.timebase.offset) -
+                       longint'(($realtime - 4.0 - T0) / 2.0);
+            if (tb_loaded !== 1'b1) begin
+                errors++;
+                $display("FAIL %s phase, delay %0d: time base not loaded", phase_name, delay);
+            end else if (!sweep_referenced) begin
+                sweep_reference  = position;
+                sweep_referenced = 1'b1;
+            end else if (position != sweep_reference) begin
+                errors++;
+                $display("FAIL %s phase, delay %0d: time base %0d bits off the first load",
+                         phase_name, delay, position - sweep_reference);
+            end
+            if (phase_alt !== other) begin
+                errors++;
+                $display("FAIL %s phase, delay %0d: phase_alt %b", phase_name, delay, phase_alt);
+            end
+
+            // one later strobe compared with the count
+            #(8.0 * PERIOD + 100.0);
+            if (tb_mismatch !== 1'b0) begin
+                errors++;
+                $display("FAIL %s phase, delay %0d: tb_mismatch set by a later strobe", phase_name, delay);
+            end
+        end
+    endtask
+
+    task automatic sweep_restarts;
+        begin
+            sweep_together = '{0, 0};
+            sweep_delay = -1;
+            check_restart(1'b0, sweep_delay);
+            for (sweep_delay = 0; sweep_delay < PERIOD; sweep_delay++) begin
+                restart_after_strobe(1'b1, sweep_delay);
+                check_restart(1'b1, sweep_delay);
+                restart_after_strobe(1'b0, sweep_delay);
+                check_restart(1'b0, sweep_delay);
+            end
+
+            // the sweep must reach the case in the other phase
+            $display("sweep: %0d restarts, strobe_seen rose with phase_ready %0d times in the usual phase %s",
+                     2 * PERIOD, sweep_together[0],
+                     $sformatf("(delay %0d) and %0d times in the other (delay %0d)",
+                               sweep_together_at[0], sweep_together[1], sweep_together_at[1]));
+            if (sweep_together[1] == 0) begin
+                errors++;
+                $display("FAIL sweep: strobe_seen never rose with phase_ready in the other phase");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     integer period_arg;
@@ -414,6 +518,7 @@ module tb_tx_direction;
         alt_phase    = $test$plusargs("alt");
         fallback_run = $test$plusargs("fallback");
         restart_run  = $test$plusargs("restart");
+        sweep_run    = $test$plusargs("sweep");
         errors = 0;
         capture_bits = fallback_run ? BITS : CHECKED;
         fallback = fallback_run;
@@ -434,6 +539,15 @@ module tb_tx_direction;
         if (phase_alt !== alt_phase) begin
             errors++;
             $display("FAIL phase_alt %b, want %b", phase_alt, alt_phase);
+        end
+
+        if (sweep_run) begin
+            sweep_restarts();
+            if (errors == 0)
+                $display("PASS tb_tx_direction sweep");
+            else
+                $display("FAIL tb_tx_direction sweep: %0d errors", errors);
+            $finish;
         end
 
         wait_pin(FIRST);
@@ -533,8 +647,12 @@ module tb_tx_direction;
         end
     endtask
 
+    // 128 restarts of at most 2.5 us each
     initial begin
-        #(t_in(BITS + 3000));
+        if ($test$plusargs("sweep"))
+            #400000.0;
+        else
+            #(t_in(BITS + 3000));
         $display("FAIL tb_tx_direction: time-out");
         $finish;
     end
