@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_selftest.py - lane helpers and fallback checker self-test
+# check_selftest.py - lane helpers, fallback and relock check self-test
 # ============================================================================
 import os
 import random
@@ -45,6 +45,29 @@ def run(fault):
     return markers, result["failures"]
 
 
+def relock_case(fault):
+    """A lane that relocks 23 bits later, checked from its first new block."""
+    rng = random.Random(5)
+    shift, old_phase, new_phase = 726, 11, 34
+    t_from, t_to = 66 * 100 + old_phase + 40, 66 * 140
+    first = t_to + (new_phase - t_to) % 66 + 66 * 90
+    size = first + 66 * 40
+    rx = bytearray(rng.getrandbits(1) for _ in range(size))
+    rx[t_from:t_to] = bytes(t_to - t_from)
+    tx = bytearray(size + shift)
+    for t in range(size):
+        fill = compare.FILL_BITS[(t - old_phase) % 66]
+        tx[t + shift] = rx[t] if t < t_from or t >= first else fill
+    if fault == "split":
+        for t in range(first, first + 20):
+            tx[t + shift] = compare.FILL_BITS[(t - old_phase) % 66]
+    if fault == "later":
+        tx[first + 66 * 9 + 40 + shift] ^= 1
+    valid = bytes([1]) * len(tx)
+    return compare.first_new_block(rx, tx, valid, bytes(len(tx)), 0, t_to, old_phase, new_phase, shift,
+                                   size), first
+
+
 def scrambler_agrees():
     rng = random.Random(7)
     state = rng.getrandbits(58)
@@ -84,7 +107,25 @@ def main():
         print("random bits were accepted as a fallback stream")
         failed += 1
 
-    print("%d passed, %d failed" % (6 - failed, failed))
+    # the first block after a relock, whole, with 20 bits of fill, and one later bit flipped
+    (found, wrong, _, later), first = relock_case(None)
+    if found != first or wrong or later:
+        print("clean relock rejected: T %d, first %d, bits %s, later %s" % (found, first, wrong, later))
+        failed += 1
+    (found, wrong, fill, later), first = relock_case("split")
+    if found != first or not wrong or wrong[-1] > 19 or fill != len(wrong) or later:
+        print("split first block after a relock not reported: T %d, first %d, bits %s" % (found, first, wrong))
+        failed += 1
+    else:
+        print("fault split reported: %d of the 20 fill bits differ from the input" % len(wrong))
+    (found, wrong, _, later), first = relock_case("later")
+    if found != first or wrong or later != [66 * 9 + 40]:
+        print("bit flipped after a relock not reported: T %d, first %d, later %s" % (found, first, later))
+        failed += 1
+    else:
+        print("fault later reported: bit %d after the first new block" % later[0])
+
+    print("%d passed, %d failed" % (9 - failed, failed))
     return 1 if failed else 0
 
 

@@ -186,6 +186,99 @@ def measure_latency(run, name, layout, window, latency_register, report):
 
 
 # ----------------------------------------------------------------------------
+# First block after a relock
+# ----------------------------------------------------------------------------
+
+FILL_BITS = [(lanes.fill_block() >> k) & 1 for k in range(66)]
+BIP_BITS = set(range(26, 34)) | set(range(58, 66))
+RELOCK_SEARCH = 400         # blocks after the outage
+RELOCK_BLOCKS = 64          # blocks checked from the first new one
+
+
+def skew_before(layout, lane, t):
+    value = layout["skew_changes"][lane][0][1]
+    for start, skew in layout["skew_changes"][lane]:
+        if start < t:
+            value = skew
+    return value
+
+
+def first_new_block(rx, tx, valid, duplicate, lane, t_to, old_phase, new_phase, shift, stop):
+    """T of the first new block at output position T + shift, its wrong bits, how many of them
+    are fill, and the wrong bits of the blocks after it counted from T; None if not found."""
+    def bit(data, index):
+        return (data[index] >> lane) & 1 if index < len(data) else 0
+
+    def captured(n):
+        return bit(valid, n) and not bit(duplicate, n)
+
+    def is_fill(t, value):
+        return value in (FILL_BITS[(t - old_phase) % 66], FILL_BITS[(t - new_phase) % 66])
+
+    def wrong_bits(x):
+        block = sum(bit(rx, x + k) << k for k in range(66))
+        skip = BIP_BITS if lanes.is_marker(block) else ()
+        return [k for k in range(66) if k not in skip
+                and not (captured(x + k + shift) and bit(tx, x + k + shift) == bit(rx, x + k))]
+
+    # A lock needs 64 valid headers of the new framing after the outage, so no
+    # earlier block can be the first locked one, and any old lock is lost by then.
+    start = t_to + (new_phase - t_to) % 66 + 63 * 66
+    stop = min(stop, len(rx), len(tx) - shift) - 66
+
+    # first block with a sent input bit that neither fill alignment explains
+    for t in range(start, min(stop, start + 66 * RELOCK_SEARCH), 66):
+        if not any(captured(t + k + shift) and bit(tx, t + k + shift) == bit(rx, t + k)
+                   and not is_fill(t + k, bit(tx, t + k + shift)) for k in range(66)):
+            continue
+        first = wrong_bits(t)
+        fill = sum(1 for k in first if captured(t + k + shift) and is_fill(t + k, bit(tx, t + k + shift)))
+        later = [x - t + k for x in range(t + 66, min(stop, t + 66 * RELOCK_BLOCKS), 66) for k in wrong_bits(x)]
+        return t, first, fill, later
+    return None
+
+
+def check_relock(run, name, layout, entry, latency_register, report):
+    rx = read_bytes(os.path.join(run, "rx_%s.bin" % name))
+    tx = read_bytes(os.path.join(run, "tx_%s.bin" % name))
+    valid = read_bytes(os.path.join(run, "tx_%s.valid" % name))
+    duplicate = read_bytes(os.path.join(run, "tx_%s.dup" % name))
+    lane = entry["lane"]
+    delay = entry.get("delay", 0)
+    shift = latency_register - IO_BITS + delay
+    outages = sorted((o for o in layout["outages"] if o["lane"] == lane), key=lambda o: o["t_from"])
+    if not outages:
+        report["failures"].append("%s lane %d: relock check without an outage on that lane" % (name, lane))
+        return
+    origin = layout["origin"]
+    for index, outage in enumerate(outages):
+        old_phase = (origin + skew_before(layout, lane, outage["t_from"])) % 66
+        new_phase = (origin + outage.get("new_skew", skew_before(layout, lane, outage["t_from"]))) % 66
+        stop = outages[index + 1]["t_from"] if index + 1 < len(outages) else len(rx)
+        result = first_new_block(rx, tx, valid, duplicate, lane, outage["t_to"], old_phase, new_phase, shift, stop)
+        item = {"dir": name, "lane": lane, "delay": delay, "outage_end": outage["t_to"],
+                "old_phase": old_phase, "new_phase": new_phase}
+        report["relock"].append(item)
+        if result is None:
+            report["failures"].append("%s lane %d: no block of the new framing reaches the output within %d blocks "
+                                      "of the outage ending at T %d" % (name, lane, RELOCK_SEARCH, outage["t_to"]))
+            continue
+        t, wrong, fill, later = result
+        item.update({"block_t": t, "position": t + shift, "wrong": len(wrong), "fill": fill,
+                     "wrong_bits": wrong, "later_wrong": len(later)})
+        if wrong:
+            report["failures"].append("%s lane %d: first block after the relock (input T %d, output positions %d..%d) "
+                                      "has %d of 66 bits that differ from the input at LAT0 + D, %d of them fill, "
+                                      "block bits %d..%d"
+                                      % (name, lane, t, t + shift, t + shift + 65, len(wrong), fill, wrong[0],
+                                         wrong[-1]))
+        if later:
+            report["failures"].append("%s lane %d: %d bits of the %d blocks after the first block of the relock differ "
+                                      "from the input at LAT0 + D, first at input T %d"
+                                      % (name, lane, len(later), RELOCK_BLOCKS - 1, t + later[0]))
+
+
+# ----------------------------------------------------------------------------
 # Fallback output while the input clock is stopped
 # ----------------------------------------------------------------------------
 
@@ -345,7 +438,7 @@ def check_registers(run, stimulus, harness, events, report):
 # ----------------------------------------------------------------------------
 
 def compare(run):
-    report = {"failures": [], "directions": {}, "latency": [], "fallback": []}
+    report = {"failures": [], "directions": {}, "latency": [], "fallback": [], "relock": []}
     stimulus = read_json(os.path.join(run, "stimulus.json"))
     harness = read_json(os.path.join(run, "harness.json"))
     events = read_json(os.path.join(run, "events.json"))
@@ -376,6 +469,14 @@ def compare(run):
         for window in windows:
             measure_latency(run, window["dir"], stimulus["layout"][window["dir"]], window, latency, report)
 
+    relocks = scenario["checks"].get("relock", [])
+    if relocks and latency is None:
+        report["failures"].append("LATENCY was not read, so the first blocks after the relocks cannot be checked")
+    elif relocks:
+        for entry in relocks:
+            name = entry.get("dir", "ab")
+            check_relock(run, name, stimulus["layout"][name], entry, latency, report)
+
     for name in ("ab", "ba"):
         stops = [s for s in scenario["stops"] if s.get("dir", "ab") == name]
         if stops:
@@ -402,6 +503,13 @@ def summary(report, name):
         lines.append("%s %s: latency markers %g-%g D=%d register %d measured %s"
                      % (name, item["dir"], item["from"], item["to"], item["delay"], item["register"],
                         " ".join(str(m) for m in item["measured"])))
+    for item in report.get("relock", []):
+        if "block_t" in item:
+            lines.append("%s %s lane %d: relock at T %d, phase %d to %d, first new block at T %d, %d bits wrong "
+                         "(%d fill), %d wrong in the next %d blocks"
+                         % (name, item["dir"], item["lane"], item["outage_end"], item["old_phase"],
+                            item["new_phase"], item["block_t"], item["wrong"], item["fill"], item["later_wrong"],
+                            RELOCK_BLOCKS - 1))
     for item in report.get("tx_phase", []):
         lines.append("%s tx phase at %.1f us: txb %d (%d restarts), txa %d (%d restarts)"
                      % (name, item["us"], item["txb_phase"], item["txb_restarts"], item["txa_phase"],

@@ -152,6 +152,17 @@ zone starts about 40 bits before and ends about 630 bits after the input marker 
 Upstream errors, outages and clock stops are listed under `errors`, `outages` and `stops`.
 `checks.latency` lists the windows in which the latency at the pins is measured.
 
+`checks.relock` lists lanes (`dir`, `lane` and the lane's `delay` D) whose outages end in a
+relock, usually at a new skew, and whose output lane of the same number carries them. For every
+outage of such a lane the check takes the first block of the new framing that reaches the
+output, and each bit of that block and of the 63 blocks after it must equal its input bit at
+LAT0 + D. That block is the first one, from 63 blocks after the outage on, that holds an output
+bit equal to its input bit and unequal to the fill block at both the old and the new block
+phase. The BIP bytes of a marker block are left out. The check does not use the model's
+prediction, so it also covers the blocks after a relock that the model leaves unpredicted
+because the lock instant is not known exactly. A first block sent wholly as fill looks like an
+unlocked block at the pins, so only a block that is partly fill is reported.
+
 ## 7 Checks
 
 A run fails when any of the following holds:
@@ -161,6 +172,8 @@ A run fails when any of the following holds:
 - output data changes within 400 ps of its clock edge,
 - a register read differs from the model's prediction or from the scenario's expectation,
 - the latency measured at the pins differs from LATENCY + D + O on any lane of a window,
+- a bit of the first 64 blocks after a relock of `checks.relock` differs from its input bit, or
+  no block of the new framing reaches the output within 400 blocks of the outage,
 - the fallback output fails its own checks or is missing while an input clock is stopped,
 - the harness reports a protocol error, a time-out or a command without response,
 - the model cannot run or refuses an event,
@@ -185,7 +198,7 @@ The targets below are defined in `mk/tb.mk`.
 
 | Target        | Content                                                               |
 |---------------|-----------------------------------------------------------------------|
-| `tb-selftest` | the ideal-wire stand-in passes, and each planted fault is reported by the check aimed at it: one flipped bit, one bit time of extra latency, output data 200 ps after its clock edge, RD# together with OE#, the data bus driven while OE# is still asserted, no output while the input clock is stopped; `check_selftest.py` plants a wrong BIP, a wrong lane number and a non-idle block into a fallback stream and compares the block scrambler with a bit-serial one |
+| `tb-selftest` | the ideal-wire stand-in passes, and each planted fault is reported by the check aimed at it: one flipped bit, one bit time of extra latency, output data 200 ps after its clock edge, RD# together with OE#, the data bus driven while OE# is still asserted, no output while the input clock is stopped; `check_selftest.py` plants a wrong BIP, a wrong lane number and a non-idle block into a fallback stream compares the block scrambler with a bit-serial one, and runs the relock check on a clean relock, a partly filled first block and a bit flipped nine blocks later |
 | `tb-smoke`    | short-frame set: D = 0, D = 65,535, small and large steps, ramps, map, BIP errors, marker damage, lane outage, core, RX, TX and host resets, clock stop, a capture window around a lock loss, a scheduled step; the fallback smoke scenario; the shell register reads at reset in both images (`scripts/check_shell_map.py registers` with `tb_shell_map`) |
 | `tb-full`     | the smoke set plus steps at many word positions, map window bounds, BIP errors with maps and steps, outage over two ring laps, clock stop with a dead lane, repeated clock stops, 1,024-block frames, three intervals of full 16,384-block frames (about 2.5 min), capture readout and re-arm, a scheduled map and the statistics counters |
 
