@@ -104,6 +104,7 @@ flow-selftest:
 	$(PYTHON) scripts/test_check_timebase.py --work $(FLOW)/selftest/timebase
 	$(PYTHON) tests/unit/sdf_paths/test_sdf_paths.py --work $(FLOW)/selftest/sdf_paths
 	$(PYTHON) scripts/test_flow_reports.py --work $(FLOW)/selftest/reports
+	$(PYTHON) scripts/test_run_checks.py --work $(FLOW)/selftest/run_checks
 
 # ----------------------------------------------------------------------------
 # Planted bugs
@@ -116,35 +117,42 @@ planted-bugs:
 # ----------------------------------------------------------------------------
 # Place and route on the real device
 # ----------------------------------------------------------------------------
+# Place, route and pack one image, then check the routed result and write its
+# record: $(1) image, $(2) place and route folder, $(3) record name under
+# runs/. The checks run even after a failed place and route or a failed
+# check, so that the record lists every result, and the status is then 1.
+define flow_pnr_image
+@mkdir -p $(2) runs
+@pnr=0; \
+$(FLOW_STAGE) pnr-$(1)-seed$(SEED) \
+    --inputs $(FLOW)/synth/$(1).json $(FLOW_LPF) flow/pnr.sh flow/timebase_delays.py scripts/flow_report.py \
+        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
+    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
+    --outputs $(2)/report.json $(2)/routed.json $(2)/image.bit $(2)/timebase_delays.json $(2)/routed.sdf \
+    -- sh flow/pnr.sh $(FLOW)/synth/$(1).json $(2) $(SEED) \
+    || pnr=$$?; \
+status=$$pnr; \
+$(PYTHON) scripts/check_timebase.py $(2)/timebase_delays.json || status=1; \
+$(PYTHON) scripts/check_crossings.py --sdf $(2)/routed.sdf --report $(2)/report.json \
+    > runs/$(3)_crossings.txt \
+    || { tail -3 runs/$(3)_crossings.txt; status=1; }; \
+$(PYTHON) scripts/sdf_paths.py --sdf $(2)/routed.sdf --report $(2)/report.json \
+    --clock core_clk --period 10 --slack 0.5 --paths 3 > runs/$(3)_core_paths.txt \
+    || { tail -3 runs/$(3)_core_paths.txt; status=1; }; \
+$(PYTHON) scripts/draw_placement.py $(2)/routed.json runs/$(3).png || status=1; \
+$(PYTHON) scripts/run_record.py --image $(1) --seed $(SEED) --pnr-status $$pnr \
+    --stamp $(FLOW)/stamps/pnr-$(1)-seed$(SEED).sha256 \
+    --pnr-dir $(2) --synth-dir $(FLOW)/synth --lpf $(FLOW_LPF) \
+    --crossings runs/$(3)_crossings.txt --core-paths runs/$(3)_core_paths.txt \
+    --output runs/$(3).md \
+    || status=1; \
+exit $$status
+endef
+
 FLOW_PNR = $(FLOW)/pnr/seed$(SEED)
 
 full-pnr: $(FLOW)/synth/passthrough_top.stage
-	@mkdir -p $(FLOW_PNR) runs
-	@pnr=0; \
-	$(FLOW_STAGE) pnr-passthrough_top-seed$(SEED) \
-	    --inputs $(FLOW)/synth/passthrough_top.json $(FLOW_LPF) flow/pnr.sh flow/timebase_delays.py scripts/flow_report.py \
-	        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
-	    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
-	    --outputs $(FLOW_PNR)/report.json $(FLOW_PNR)/routed.json $(FLOW_PNR)/image.bit \
-	        $(FLOW_PNR)/timebase_delays.json $(FLOW_PNR)/routed.sdf \
-	    -- sh flow/pnr.sh $(FLOW)/synth/passthrough_top.json $(FLOW_PNR) $(SEED) \
-	    || pnr=$$?; \
-	status=$$pnr; \
-	$(PYTHON) scripts/check_timebase.py $(FLOW_PNR)/timebase_delays.json || status=1; \
-	$(PYTHON) scripts/check_crossings.py --sdf $(FLOW_PNR)/routed.sdf --report $(FLOW_PNR)/report.json \
-	    > runs/passthrough_seed$(SEED)_crossings.txt \
-	    || { tail -3 runs/passthrough_seed$(SEED)_crossings.txt; status=1; }; \
-	$(PYTHON) scripts/sdf_paths.py --sdf $(FLOW_PNR)/routed.sdf --report $(FLOW_PNR)/report.json \
-	    --clock core_clk --period 10 --slack 0.5 --paths 3 > runs/passthrough_seed$(SEED)_core_paths.txt \
-	    || { tail -3 runs/passthrough_seed$(SEED)_core_paths.txt; status=1; }; \
-	$(PYTHON) scripts/draw_placement.py $(FLOW_PNR)/routed.json runs/passthrough_seed$(SEED).png \
-	    || status=1; \
-	$(PYTHON) scripts/run_record.py --image passthrough_top --seed $(SEED) --pnr-status $$pnr \
-	    --stamp $(FLOW)/stamps/pnr-passthrough_top-seed$(SEED).sha256 \
-	    --pnr-dir $(FLOW_PNR) --synth-dir $(FLOW)/synth --lpf $(FLOW_LPF) \
-	    --output runs/passthrough_seed$(SEED).md \
-	    || status=1; \
-	exit $$status
+	$(call flow_pnr_image,passthrough_top,$(FLOW_PNR),passthrough_seed$(SEED))
 
 # committed seed and three others
 FLOW_SEEDS     ?= 1 2 3 4

@@ -129,14 +129,14 @@ images-selftest:
 # ----------------------------------------------------------------------------
 # Place and route of the images other than passthrough
 # ----------------------------------------------------------------------------
-$(IMAGES_OUT)/pnr/%/image.bit: $(FLOW)/synth/%.stage
-	@mkdir -p $(IMAGES_OUT)/pnr/$*
-	$(FLOW_STAGE) pnr-$*-seed$(SEED) \
-	    --inputs $(FLOW)/synth/$*.json $(FLOW_LPF) flow/pnr.sh flow/timebase_delays.py \
-	        $(wildcard constraints/shell_lock.py constraints/shell_routes.py) \
-	    --env SHELL_LOCK SHELL_ROUTES --tools nextpnr-ecp5 ecppack \
-	    --outputs $@ $(IMAGES_OUT)/pnr/$*/routed.json \
-	    -- sh flow/pnr.sh $(FLOW)/synth/$*.json $(IMAGES_OUT)/pnr/$* $(SEED)
+# Same flow and checks as full-pnr, with the routed files in one folder per
+# image and the records under runs/ by image and seed.
+IMAGES_ROUTED := generator_top fallback_top
+
+.PHONY: $(IMAGES_ROUTED:%=images-pnr-%)
+
+$(IMAGES_ROUTED:%=images-pnr-%): images-pnr-%: $(FLOW)/synth/%.stage
+	$(call flow_pnr_image,$*,$(IMAGES_OUT)/pnr/$*,$(*:%_top=%)_seed$(SEED))
 
 # ----------------------------------------------------------------------------
 # Multiboot flash
@@ -152,8 +152,13 @@ FLASH_GOLDEN ?= fallback_top
 FLASH_MBIT   ?= 128
 FLASH_SLOTS  := 0x000000 0x400000 0x800000 0xC00000
 FLASH_OUT    ?= $(IMAGES_OUT)/flash
-FLASH_BIT_passthrough_top ?= $(FLOW)/pnr/seed$(SEED)/image.bit
-flash_bit = $(or $(FLASH_BIT_$(1)),$(IMAGES_OUT)/pnr/$(1)/image.bit)
+
+# A bitstream given as FLASH_BIT_<image> is taken as it is, and the flash
+# names it as unchecked. Every other image is placed, routed and checked
+# first, so a failed check stops the flash.
+routed_dir  = $(if $(filter passthrough_top,$(1)),$(FLOW)/pnr/seed$(SEED),$(IMAGES_OUT)/pnr/$(1))
+routed_pnr  = $(if $(filter passthrough_top,$(1)),full-pnr,images-pnr-$(1))
+flash_bit   = $(or $(FLASH_BIT_$(1)),$(call routed_dir,$(1))/image.bit)
 
 # slot order is primary, golden, then the other product images
 FLASH_ORDER   = $(firstword $(FLASH_IMAGES)) $(FLASH_GOLDEN) $(wordlist 2,$(words $(FLASH_IMAGES)),$(FLASH_IMAGES))
@@ -164,8 +169,12 @@ FLASH_OTHERS  = $(wordlist 3,$(words $(FLASH_PLACED)),$(FLASH_PLACED))
 flash_input   = --input $(word 2,$(subst =, ,$(subst @, ,$(1)))) --address $(lastword $(subst @, ,$(1)))
 FLASH_JUMP    = $(if $(word 3,$(FLASH_ORDER)),yes)
 
-flash: $(FLASH_BITS)
+FLASH_GIVEN   = $(foreach image,$(FLASH_ORDER),$(if $(FLASH_BIT_$(image)),$(image)))
+FLASH_CHECKED = $(foreach image,$(filter-out $(FLASH_GIVEN),$(FLASH_ORDER)),$(call routed_pnr,$(image)))
+
+flash: $(FLASH_CHECKED)
 	@mkdir -p $(FLASH_OUT)
+	@$(foreach image,$(FLASH_GIVEN),echo "flash: $(image) from $(FLASH_BIT_$(image)), routed checks not run";) true
 	@test $(words $(FLASH_ORDER)) -le $(words $(FLASH_SLOTS)) || { echo "flash: more images than slots"; exit 1; }
 	ecpmulti --flashsize $(FLASH_MBIT) \
 	    --input $(word 1,$(FLASH_BITS)) \

@@ -69,6 +69,28 @@ def old_notes(path):
     return text[text.index(NOTES):].rstrip() + "\n"
 
 
+def crossings_result(path):
+    """Result line of the crossing check, and a problem when it did not pass."""
+    lines = log_lines(path, r"^check-crossings: (PASS|FAIL)")
+    if not lines:
+        return "no result", "crossing check: %s holds no result line" % path
+    result = lines[-1][len("check-crossings: "):]
+    return result, None if result == "PASS" else "crossing check: %s" % result
+
+
+def core_paths_result(path):
+    """Summary of the core_clk path list, and a problem when the list failed."""
+    lines = log_lines(path, r"^(worst slack |\d+ endpoints below slack |sdf-paths: )", limit=100)
+    ends = [line for line in lines if line.startswith("sdf-paths: ")]
+    if not ends or ends[-1].startswith("sdf-paths: FAIL"):
+        reason = ends[-1][len("sdf-paths: "):] if ends else "no result line in %s" % path
+        return "failed", "core_clk path list: %s" % reason
+    figures = [line for line in lines if not line.startswith("sdf-paths: ")]
+    if len(figures) != 2:
+        return "failed", "core_clk path list: %s lacks its worst slack or endpoint count" % path
+    return "%s, %s" % (figures[1], figures[0]), None
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the record of a place and route run")
     parser.add_argument("--image", required=True)
@@ -78,6 +100,8 @@ def main():
     parser.add_argument("--pnr-dir", required=True)
     parser.add_argument("--synth-dir", required=True)
     parser.add_argument("--lpf", required=True)
+    parser.add_argument("--crossings", required=True, help="output of check_crossings.py for this run")
+    parser.add_argument("--core-paths", required=True, help="output of sdf_paths.py for core_clk")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -137,6 +161,12 @@ def main():
     except (flow_report.ReportError, check_timebase.MarginError, KeyError, TypeError, ValueError) as error:
         problems.append("time-base hop: %s" % error)
 
+    # crossings and core_clk paths
+    crossings, problem = crossings_result(args.crossings)
+    problems += [problem] if problem else []
+    core_paths, problem = core_paths_result(args.core_paths)
+    problems += [problem] if problem else []
+
     # utilisation
     unit_rows, part_rows, device_rows, budget_rows = [], [], [], []
     utilisation_path = os.path.join(args.synth_dir, "%s_utilisation.json" % args.image)
@@ -175,7 +205,8 @@ def main():
     out += ["## Result", ""]
     if met:
         out.append("Place and route finished, every clock met its constraint, nextpnr reported no hold "
-                   "violation, the time-base hop kept its margins and the bitstream was packed (%d bytes)."
+                   "violation, the time-base hop kept its margins, every clock-domain crossing was within its bound "
+                   "and the bitstream was packed (%d bytes)."
                    % os.path.getsize(bitstream))
     else:
         out.append("The run did not pass. The problems found are listed below.")
@@ -227,6 +258,15 @@ def main():
         out += table(("Direction", "Advance", "LUT to CLKI", "Residual", "Phase sample"), summary_rows)
     else:
         out.append("No margin figures were produced.")
+    out.append("")
+
+    out += ["## Clock-domain crossings and core_clk paths", ""]
+    out += ["Result of the crossing check against the Clock and Reset Plan, section 6.2, and of the list of "
+            "core_clk endpoints from the routed SDF.", ""]
+    out += table(("Check", "Result", "Output"), [
+        ("Clock-domain crossings", crossings, args.crossings),
+        ("core_clk endpoints", core_paths, args.core_paths),
+    ])
     out.append("")
 
     out += ["## Utilisation", ""]

@@ -287,7 +287,14 @@ def planted_scripts(work):
 # ----------------------------------------------------------------------------
 # Run records
 # ----------------------------------------------------------------------------
-def record_case(work, name, log, status=0, config=True, bitstream=True, utilisation=None):
+GOOD_CROSSINGS = "check-crossings: stand-in\n38 rows, 120 crossing paths\ncheck-crossings: PASS\n"
+GOOD_CORE_PATHS = ("sdf-paths: clock core_clk, 10 start points, 12 endpoints, period 10.000 ns\n"
+                   "worst slack 0.576 ns, so 106.11 MHz\n0 endpoints below slack 0.500 ns\n"
+                   "sdf-paths: done (a list of paths; the run's timing result is nextpnr's)\n")
+
+
+def record_case(work, name, log, status=0, config=True, bitstream=True, utilisation=None,
+                crossings=GOOD_CROSSINGS, core_paths=GOOD_CORE_PATHS):
     directory = os.path.join(work, "record", name)
     shutil.rmtree(directory, ignore_errors=True)
     pnr_dir, synth_dir = os.path.join(directory, "pnr"), os.path.join(directory, "synth")
@@ -303,10 +310,15 @@ def record_case(work, name, log, status=0, config=True, bitstream=True, utilisat
     if utilisation is None:
         utilisation = units_report()
     write(os.path.join(synth_dir, "passthrough_top_utilisation.json"), json.dumps(utilisation))
+    checks = {"crossings": crossings, "core_paths": core_paths}
+    for check, text in checks.items():
+        if text is not None:
+            write(os.path.join(directory, check + ".txt"), text)
     output = os.path.join(directory, "record.md")
     result = subprocess.run([sys.executable, RUN_RECORD, "--image", "passthrough_top", "--seed", "1",
                              "--pnr-status", str(status), "--pnr-dir", pnr_dir, "--synth-dir", synth_dir,
-                             "--lpf", LPF, "--output", output],
+                             "--lpf", LPF, "--crossings", os.path.join(directory, "crossings.txt"),
+                             "--core-paths", os.path.join(directory, "core_paths.txt"), "--output", output],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, universal_newlines=True, timeout=300)
     with open(output) as handle:
         text = handle.read()
@@ -409,6 +421,23 @@ def main():
                 "lut": 45, "ff": 7, "ebr": 125})), True),
         ("record, packed on failure", lambda: record_states(args.work, "packed", pnr_log(fail_clock=True), 1, [
             "packed from the configuration of this failed run"], status=1), True),
+        ("record, checks passed", lambda: record_states(args.work, "checks", pnr_log(), 0, [
+            "| Clock-domain crossings | PASS |",
+            "| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 0.576 ns, so 106.11 MHz |"]),
+         True),
+        ("record, crossing over", lambda: record_states(args.work, "crossing", pnr_log(), 1, [
+            "crossing check: FAIL 1 rows over the bound"], crossings=GOOD_CROSSINGS.replace(
+                "PASS", "FAIL 1 rows over the bound or without a path, 0 unlisted paths, 0 ambiguous, "
+                "0 clock pairs unlike nextpnr's report")), True),
+        ("record, no crossings", lambda: record_states(args.work, "nocrossing", pnr_log(), 1, [
+            "crossings.txt holds no result line"], crossings=None), True),
+        ("record, path list failed", lambda: record_states(args.work, "paths", pnr_log(), 1, [
+            "core_clk path list: FAIL the worst path differs"], core_paths=GOOD_CORE_PATHS.replace(
+                "done (a list of paths; the run's timing result is nextpnr's)",
+                "FAIL the worst path differs from nextpnr's by 0.100 ns")), True),
+        ("record, path list cut", lambda: record_states(args.work, "pathscut", pnr_log(), 1, [
+            "core_clk path list: no result line"], core_paths=GOOD_CORE_PATHS.split("sdf-paths: done")[0]
+            .replace("sdf-paths: clock", "clock")), True),
     ]
 
     failed = 0
