@@ -119,8 +119,8 @@ planted-bugs:
 # ----------------------------------------------------------------------------
 # Place, route and pack one image, then check the routed result and write its
 # record: $(1) image, $(2) place and route folder, $(3) record name under
-# runs/. The checks run even after a failed place and route or a failed
-# check, so that the record lists every result, and the status is then 1.
+# runs/. Every check runs even after a failed place and route or a failed
+# check, so that the record lists every result, and the target then fails.
 define flow_pnr_image
 @mkdir -p $(2) runs
 @pnr=0; \

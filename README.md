@@ -48,13 +48,16 @@ table and the device fit check, nextpnr packing of the passthrough image, the
 constraint check, the shell lock against the current shell, the route lock
 and its check on a small placed design, the shell register
 map of all images, the flash layout check, the self-tests of the routed path
-listing, the crossing check and the coverage report, and the planted-bug
-table. A check
-listed in tests/known_misses.txt is reported as a known miss with its reason
-and does not fail the run, but it fails when it starts to pass, so that the
-list is kept true. Logs are in build/logs/. CI runs `.ci/run`, which installs
-the Debian packages it needs, checks that yosys, nextpnr-ecp5, ecppack,
-Verilator and Icarus are installed, and then calls `make test`.
+listing, the crossing check, the coverage report and the check runner, and
+the planted-bug table. A check listed in tests/known_misses.txt is given
+there with its reason and the lines of its failure. It is reported as a known
+miss and does not fail the run only when it fails with exactly those lines
+and no other failure line. Any other failure, a check that runs longer than
+`CHECK_TIMEOUT` (3600 s), and a listed check that starts to pass fail the
+run, so that the list is kept true. Logs are in build/logs/. CI runs
+`.ci/run`, which installs the Debian packages it needs, checks that yosys,
+nextpnr-ecp5, ecppack, Verilator and Icarus are installed, and then calls
+`make test`.
 
 The full-size runs are one target, outside CI:
 
@@ -67,15 +70,19 @@ routed time-base margins, lists every core_clk endpoint below 0.5 ns of
 slack from the routed SDF (scripts/sdf_paths.py, which must reproduce
 nextpnr's worst path), writes the run records and placement pictures under
 runs/, places and routes the fallback and generator images with the shell
-lock and builds the multiboot flash, and runs the long scenarios of the
+lock and the same checks and records (`make images-pnr-generator_top`,
+`make images-pnr-fallback_top`) and builds the multiboot flash only when
+the checks of all three images pass, and runs the long scenarios of the
 top-level testbench, the generator's loopback scenarios, the long host
 bridge seed sweep, line coverage of the testbench (`make tb-coverage`), the
 four-state run in Icarus (`make fourstate`) and the testbench on the
-synthesized netlist (`make tb-netlist`). Each passthrough run also checks the
-routed delay of every clock-domain crossing against the Clock and Reset Plan
-(scripts/check_crossings.py). After a change of the shell, `make full-pnr SHELL_LOCK=`
-followed by `make shell-lock` and `make shell-routes` writes new placement and
-route locks from the routed passthrough image.
+synthesized netlist (`make tb-netlist`). The crossing check
+(scripts/check_crossings.py) compares the routed delay of every clock-domain
+crossing of each routed image with the Clock and Reset Plan. Records are
+named by image and seed (runs/generator_seed1.md). After a change of the
+shell, `make full-pnr SHELL_LOCK=` followed by `make shell-lock` and
+`make shell-routes` writes new placement and route locks from the routed
+passthrough image.
 
 Tools used: yosys 0.69, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13 and Python 3.11 (standard library only).
