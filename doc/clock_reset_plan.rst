@@ -545,7 +545,7 @@ set (section 5.2). nextpnr 0.11.1 has no hold analysis. The pack check fails
 when the source net of any clock pin has no FREQUENCY entry. In the run of the
 shell with a stand-in core (section 5.3), every clock was met.
 
-After routing, the full place-and-route target reads the routed delays of the
+After routing of each image, the flow reads the routed delays of the
 time-base hop of both directions and runs the checks below.
 
 ==================  ======================================================================
@@ -580,7 +580,7 @@ registers) and of the transmit clock are therefore taken as equal in delay.
 That assumption is not checked, and neither is the alignment of CLKOS2 to CLKI
 inside the PLL.
 
-The full place-and-route target also times every register path between two
+The flow also times every register path between two
 clocks from the routed SDF, as clock to output, routing, logic and setup at the
 slow corner. Every such path must be covered by a row of section 6.2, and every
 row with a bound in ns must find at least one path and stay within it. The
