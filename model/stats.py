@@ -313,6 +313,10 @@ class Scheduler:
         return result
 
 
+# lane registers whose write only stores its value
+PLAIN_LANE_REGISTERS = (0x08, 0x0C, 0x10, 0x14, 0x18, 0x20, 0x24)
+
+
 # a host write and a scheduled write that meet on one register block
 def _block(event):
     offset = event.addr & 0xFFF
@@ -336,6 +340,7 @@ def schedule(direction):
     if not scheduled:
         return
     merged = list(direction.events)
+    meetings = []
     for item in sorted(scheduled, key=lambda event: event.window(direction.name)[0]):
         low, high = item.window(direction.name)
         position = len(merged)
@@ -349,10 +354,30 @@ def schedule(direction):
             if other.core_direction() != direction.name or _block(other) is None or _block(other) != _block(item):
                 continue
             if overlaps(other.windows[direction.name][0], other.windows[direction.name][1], low, high):
+                if _same_store(other, item):
+                    meetings.append(other.windows[direction.name][0])
+                    continue
                 direction.ambiguity.add(other, "host write meets a scheduled write on the same lane of %s"
                                         % direction.name)
         merged.insert(position, item)
     direction.events = merged
+
+    # The register ends the same whichever write wins, but whether the
+    # scheduled write was dropped is decided by cycles the model does not
+    # follow, so SCHED_OVERRIDES and SCHED_STATUS are not predicted after it.
+    if meetings:
+        first = min(meetings)
+        for event in direction.events:
+            if event.index in scheduler.predictions and event.op == "read" \
+                    and event.addr - scheduler.base in (STATUS, OVERRIDES) \
+                    and event.window(direction.name)[1] >= first:
+                scheduler.predictions[event.index] = None
+
+
+def _same_store(host, scheduled):
+    offset = (host.addr & 0xFFF) - 0x400
+    return (host.addr == scheduled.addr and host.data == scheduled.data and offset >= 0
+            and offset % 0x40 in PLAIN_LANE_REGISTERS)
 
 
 # ----------------------------------------------------------------------------

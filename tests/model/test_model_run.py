@@ -160,6 +160,31 @@ class MarkerOutputTest(unittest.TestCase):
         self.assertEqual(regs(folder), {3: 0x100, 4: 0})
 
 
+class SchedulerMeetingTest(unittest.TestCase):
+    # a table of four REWRITE writes on lane 5, one per key record, and a
+    # host write of that register while the table runs
+    def table_events(self, host_data):
+        events = [write(1000, 0x4808, 0), write(1100, 0x480C, 4), write(1200, 0x4820, 0)]
+        for entry in range(4):
+            events += [write(1300 + 300 * entry, 0x4824, entry + 1), write(1400 + 300 * entry, 0x4828, 0x560),
+                       write(1500 + 300 * entry, 0x482C, 0x105)]
+        events += [write(93000, 0x4800, 1), write(93100, 0x1560, host_data), read(96000, 0x4818, 0),
+                   read(96200, 0x1560, host_data)]
+        return events
+
+    def test_same_value_is_accepted_without_overrides(self):
+        folder, _, code, errors = make_run("sched_same", self.table_events(0x105))
+        self.assertEqual(code, 0, errors)
+        predicted = regs(folder)
+        self.assertNotIn(17, predicted)
+        self.assertEqual(predicted[18], 0x105)
+
+    def test_other_value_is_ambiguous(self):
+        _, _, code, errors = make_run("sched_other", self.table_events(0x106))
+        self.assertEqual(code, 2)
+        self.assertIn("host write meets a scheduled write", errors)
+
+
 class ResetTest(unittest.TestCase):
     def test_core_reset_restarts_both_directions(self):
         case = BASE

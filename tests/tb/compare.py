@@ -374,6 +374,37 @@ def check_fallback(run, name, stops, period, ref_ppm, report):
 
 
 # ----------------------------------------------------------------------------
+# Transmit restart alignment
+# ----------------------------------------------------------------------------
+
+def check_restarts(harness, wanted, report):
+    restarts = [r for r in harness.get("tx_restarts", []) if not r["fallback"] and r["ready_cycle"] >= 0]
+    counts = {}
+    for name in ("ab", "ba"):
+        mine = [r for r in restarts if r["dir"] == name]
+        counts[name] = {"restarts": len(mine), "other_phase": sum(1 for r in mine if r["alt"] == 1)}
+    hits = {}
+    for r in restarts:
+        if r["alt"] == 1 and r["strobe_cycle"] >= 0:
+            offset = r["strobe_cycle"] - r["ready_cycle"]
+            hits.setdefault(offset, []).append({"dir": r["dir"], "us": r["us"]})
+    report["tx_restarts"] = {"counts": counts, "other_phase_hits": {str(o): hits[o] for o in sorted(hits)
+                                                                     if -2 <= o <= 2}}
+    if not wanted:
+        return
+    if not harness.get("restart_probe", False):
+        report["failures"].append("restart probe not available in this build, so the restart alignment "
+                                  "cannot be checked")
+        return
+    for offset in wanted["offsets"]:
+        found = len(hits.get(offset, []))
+        if found < wanted.get("min", 1):
+            report["failures"].append("%d transmit restarts in the other CLKDIVF phase had their first strobe "
+                                      "%d cycles after phase_ready rose, the scenario needs %d"
+                                      % (found, offset, wanted.get("min", 1)))
+
+
+# ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
 
@@ -410,6 +441,13 @@ def check_registers(run, stimulus, harness, events, report):
         if result["status"] != 0 or not result["words"]:
             report["failures"].append("read 0x%04x (command %d): status %d" % (command["addr"], command["index"],
                                                                                 result["status"]))
+            continue
+        if isinstance(expect, dict):
+            word = result["words"][0] & expect.get("mask", 0xFFFFFFFF)
+            if not expect["min"] <= word <= expect["max"]:
+                report["failures"].append("read 0x%04x (command %d): %d, expected %d to %d"
+                                          % (command["addr"], command["index"], word, expect["min"],
+                                             expect["max"]))
             continue
         mask, value = (expect if isinstance(expect, list) else [0xFFFFFFFF, expect])
         if result["words"][0] & mask != value & mask:
@@ -461,6 +499,8 @@ def compare(run):
                            "txa_phase": (c["words"][0] >> 1) & 1, "txb_restarts": (c["words"][0] >> 16) & 0xFF,
                            "txa_restarts": (c["words"][0] >> 24) & 0xFF}
                           for c in harness["commands"] if c["addr"] == 0x038 and c["op"] == "read" and c["words"]]
+
+    check_restarts(harness, scenario["checks"].get("restart_alignment"), report)
 
     windows = scenario["checks"].get("latency", [{"dir": "ab", "from": 3, "to": 5}, {"dir": "ba", "from": 3, "to": 5}])
     if windows and latency is None:
@@ -514,6 +554,14 @@ def summary(report, name):
         lines.append("%s tx phase at %.1f us: txb %d (%d restarts), txa %d (%d restarts)"
                      % (name, item["us"], item["txb_phase"], item["txb_restarts"], item["txa_phase"],
                         item["txa_restarts"]))
+    restarts = report.get("tx_restarts")
+    if restarts and any(c["restarts"] > 1 for c in restarts["counts"].values()):
+        for direction, count in restarts["counts"].items():
+            lines.append("%s %s: %d transmit restarts, %d in the other phase"
+                         % (name, direction, count["restarts"], count["other_phase"]))
+        for offset, hits in restarts["other_phase_hits"].items():
+            lines.append("%s other phase, first strobe %s cycles after phase_ready: %s"
+                         % (name, offset, " ".join("%s %.1f us" % (h["dir"], h["us"]) for h in hits)))
     for item in report.get("releases", []):
         if item["us"] < 2.0:
             continue

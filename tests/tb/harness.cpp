@@ -361,6 +361,92 @@ struct BoundaryProbe {
 };
 
 // ----------------------------------------------------------------------------
+// Transmit restart probe
+// ----------------------------------------------------------------------------
+
+// Records, for every transmit reset of a direction, the CLKDIVF phase found
+// and the txb_sclk/txa_sclk cycle of the first time-base strobe (strobe_seen
+// rising) counted from the cycle in which phase_ready rises. A strobe in that
+// same cycle in the other phase is the alignment that the restart scenarios
+// must reach. The probe is switched off when a wire is missing.
+struct RestartProbe {
+    struct Restart {
+        int64_t reset_end_ps = 0;
+        int alt = -1;
+        int fallback = 0;
+        int64_t ready_cycle = -1;
+        int64_t strobe_cycle = -1;
+    };
+
+    std::string name;
+    bool present = false;
+    const uint8_t* clock = nullptr;
+    const uint8_t* reset = nullptr;
+    const uint8_t* phase_ready = nullptr;
+    const uint8_t* phase_alt = nullptr;
+    const uint8_t* strobe_seen = nullptr;
+    const uint8_t* fallback = nullptr;
+
+    uint8_t last_clock = 0;
+    uint8_t last_reset = 1;
+    uint8_t last_ready = 0;
+    uint8_t last_strobe = 0;
+    int64_t cycle = 0;
+    bool open = false;
+    std::vector<Restart> restarts;
+
+    void attach(VerilatedContext* context, const char* instance) {
+        std::string path = std::string("TOP." TB_NAME(TB_TOP) ".shell.") + instance + ".timebase";
+        const VerilatedScope* scope = context->scopeFind(path.c_str());
+        clock = BoundaryProbe::find(scope, "tx_sclk");
+        reset = BoundaryProbe::find(scope, "tx_rst");
+        phase_ready = BoundaryProbe::find(scope, "phase_ready");
+        phase_alt = BoundaryProbe::find(scope, "phase_alt");
+        strobe_seen = BoundaryProbe::find(scope, "strobe_seen");
+        fallback = BoundaryProbe::find(scope, "fallback");
+        present = clock && reset && phase_ready && phase_alt && strobe_seen && fallback;
+    }
+
+    void sample(int64_t now) {
+        if (!present || *clock == last_clock)
+            return;
+        last_clock = *clock;
+        if (!last_clock)
+            return;
+
+        // register values after the rising edge
+        if (*reset) {
+            last_reset = 1;
+            last_ready = 0;
+            last_strobe = 0;
+            return;
+        }
+        if (last_reset) {
+            restarts.push_back({});
+            restarts.back().reset_end_ps = now;
+            cycle = 0;
+            open = true;
+        }
+        last_reset = 0;
+        cycle++;
+        if (!open)
+            return;
+        Restart& r = restarts.back();
+        if (*phase_ready && !last_ready) {
+            r.ready_cycle = cycle;
+            r.alt = *phase_alt;
+            r.fallback = *fallback;
+        }
+        if (*strobe_seen && !last_strobe && r.strobe_cycle < 0)
+            r.strobe_cycle = cycle;
+        last_ready = *phase_ready;
+        last_strobe = *strobe_seen;
+        if (r.ready_cycle >= 0 && r.strobe_cycle >= 0)
+            open = false;
+    }
+};
+
+// ----------------------------------------------------------------------------
 // Drive file
 // ----------------------------------------------------------------------------
 
@@ -666,6 +752,11 @@ int main(int argc, char** argv) {
     auto top = std::make_unique<Vdevice>(context.get());
     BoundaryProbe probe;
     probe.attach(context.get());
+    RestartProbe restart_probes[2];
+    restart_probes[0].name = "ab";
+    restart_probes[0].attach(context.get(), "txb");
+    restart_probes[1].name = "ba";
+    restart_probes[1].attach(context.get(), "txa");
 
     // tick of the simulation in ps
     int precision = context->timeprecision();
@@ -845,6 +936,8 @@ int main(int argc, char** argv) {
         }
 
         probe.sample(now);
+        restart_probes[0].sample(now);
+        restart_probes[1].sample(now);
 
         // outputs
         uint8_t clocks[2] = {top->txb_clk, top->txa_clk};
@@ -1003,6 +1096,18 @@ int main(int argc, char** argv) {
                           i + 1 < probe.releases.size() ? "," : "");
     }
     summary << "  ],\n";
+    summary << format("  \"restart_probe\": %s,\n  \"tx_restarts\": [\n",
+                      restart_probes[0].present && restart_probes[1].present ? "true" : "false");
+    bool first_restart = true;
+    for (auto& p : restart_probes)
+        for (auto& r : p.restarts) {
+            summary << format("%s    {\"dir\": \"%s\", \"us\": %.4f, \"alt\": %d, \"fallback\": %d, \"ready_cycle\": %" PRId64
+                              ", \"strobe_cycle\": %" PRId64 "}",
+                              first_restart ? "" : ",\n", p.name.c_str(), r.reset_end_ps / 1e6, r.alt, r.fallback, r.ready_cycle,
+                              r.strobe_cycle);
+            first_restart = false;
+        }
+    summary << "\n  ],\n";
     summary << "  \"outputs\": {\n";
     for (int d = 0; d < 2; d++) {
         OutputDirection& out = outputs[d];

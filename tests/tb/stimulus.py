@@ -35,6 +35,11 @@ OUTPUT_LANE = {
     "FILL_WORDS": 0x30, "OUT_MARKERS": 0x34,
 }
 
+SCHED_BASE = {"ab": 0x4800, "ba": 0x4900}
+SCHED = {"SCHED_CTRL": 0x00, "SCHED_STATUS": 0x04, "SCHED_KEY": 0x08, "SCHED_LENGTH": 0x0C, "SCHED_HEAD": 0x10,
+         "SCHED_POSITION": 0x14, "SCHED_OVERRIDES": 0x18, "SCHED_INDEX": 0x20, "SCHED_AT": 0x24,
+         "SCHED_REG": 0x28, "SCHED_DATA": 0x2C}
+
 DOMAIN_BITS = {"core": 1, "rxa": 2, "rxb": 4, "txa": 8, "txb": 16, "host": 32}
 
 # Arms are queued back to back. Their windows stay short only while no
@@ -51,6 +56,8 @@ def address(name):
     if "." not in name:
         return SHELL[name]
     direction, rest = name.split(".", 1)
+    if rest in SCHED:
+        return SCHED_BASE[direction] + SCHED[rest]
     base = DIRECTION_BASE[direction]
     index = 0
     if rest.endswith("]"):
@@ -346,6 +353,41 @@ class Script:
                 self.add(follow, access.get("op", "read"), access["addr"], access.get("data"),
                          expect=access.get("expect"))
                 follow = "next"
+        elif op == "table":
+            # table from entry 0, an entry with a count repeats one key record later
+            base = SCHED_BASE[direction]
+            rows = []
+            for entry in item["entries"]:
+                register = address("%s.%s" % (direction, entry["register"])) - DIRECTION_BASE[direction]
+                for k in range(entry.get("count", 1)):
+                    rows.append(((entry.get("markers", 0) << 16) | (entry["blocks"] + k), register, entry["data"]))
+            self.add(at, "write", base + SCHED["SCHED_KEY"], item.get("key", 0))
+            self.add("next", "write", base + SCHED["SCHED_LENGTH"], len(rows))
+            self.add("next", "write", base + SCHED["SCHED_INDEX"], 0)
+            for point, register, data in rows:
+                self.add("next", "write", base + SCHED["SCHED_AT"], point)
+                self.add("next", "write", base + SCHED["SCHED_REG"], register)
+                self.add("next", "write", base + SCHED["SCHED_DATA"], data)
+        elif op == "writes":
+            # back-to-back writes with random gaps
+            rng = random.Random(item.get("seed", 1))
+            low, high = item.get("gap_ns", [0, 0])
+            self.add(at, "write", item["addr"], item["data"])
+            for _ in range(item["count"] - 1):
+                self.add({"taken_ns": rng.uniform(low, high)}, "write", item["addr"], item["data"])
+        elif op == "restarts":
+            # domain resets spacing bits apart, each held for hold bits
+            direction = at.get("dir", "ab")
+            mask = 0
+            for name in item["domains"]:
+                mask |= DOMAIN_BITS[name]
+            if mask & DOMAIN_BITS["host"]:
+                raise ValueError("restarts cannot reset the host domain, whose write gets no response")
+            first = self.directions[direction].anchor(at)
+            for k in range(item["count"]):
+                t = first + k * item["spacing"]
+                self.add({"dir": direction, "t": t}, "write", "DOMAIN_RESET", mask)
+                self.add({"dir": direction, "t": t + item.get("hold", 600)}, "write", "DOMAIN_RESET", 0)
         elif op == "status":
             # bursts stay inside mapped registers, since a hole fails the whole burst
             # one at a time, so every read has a short window

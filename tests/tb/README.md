@@ -135,13 +135,16 @@ latency at a delay D (`"delay": D`). The operations are listed below.
 
 | Operation      | Effect                                                              |
 |----------------|---------------------------------------------------------------------|
-| `write`, `read`, `burst`, `raw` | one host command; a read may carry `expect` (value or [mask, value]), any access `expect_status` |
+| `write`, `read`, `burst`, `raw` | one host command; a read may carry `expect` (value, [mask, value] or a range `{"min": a, "max": b}` with an optional `mask`), any access `expect_status` |
+| `writes`       | `count` writes of one register, each put into the chip a random time from `gap_ns` after the previous one was taken |
 | `step`         | STEP_DELAY and STEP_POS per lane, then the arms                     |
 | `ramp`         | RAMP_TARGET, RAMP_INTERVAL and RAMP_POS per lane, then the arms     |
 | `map`          | XBAR_NEXT, then the arm                                             |
 | `damage`       | DAMAGE_MASK per lane, then DAMAGE_CTRL (one-shot or continuous)     |
 | `rewrite`      | REWRITE per lane                                                    |
 | `domain_reset` | DOMAIN_RESET set, released after `hold_ns`, then the accesses in `then` |
+| `restarts`     | `count` resets of the listed domains (not `host`), set at T points `spacing` bits apart and each released `hold` bits later |
+| `table`        | SCHED_KEY, SCHED_LENGTH and the impairment table of a direction from entry 0; an entry with `count` repeats one key record later each time |
 | `status`       | burst reads of every mapped core register and reads of the shell status |
 | `sweep`        | a read of every core word (0x1000 to 0xFFFC), then a write to every address the passthrough core decodes and to one hole per block, each expecting `expect_status` (default 2) |
 
@@ -187,6 +190,14 @@ request and of the first receive record, which shows how close the accesses afte
 to its end. The probe finds the wires by name at run time and is switched off when one is
 missing.
 
+A second probe watches the transmit time base of each direction (`tx_sclk`, `tx_rst`,
+`phase_ready`, `phase_alt`, `strobe_seen` and `fallback` of `shell.txb.timebase` and
+`shell.txa.timebase`). For every transmit reset it records the CLKDIVF phase found and the
+tx_sclk cycle of the first time-base strobe, counted from the cycle in which `phase_ready` rises.
+A scenario that lists `checks.restart_alignment` (`offsets` and `min`) fails unless at least
+`min` restarts in the other phase outside fallback had their first strobe at each listed offset,
+and it fails when the probe is missing from the build.
+
 The latency is found by sliding the input stream of the source lane over the output window and
 taking the shift with no differing bit, marker blocks excluded. The report gives, per lane, the
 number of predicted bits, the number wrong, the first and last wrong position and the measured
@@ -201,8 +212,9 @@ The targets below are defined in `mk/tb.mk`.
 | `tb-selftest` | the ideal-wire stand-in passes, and each planted fault is reported by the check aimed at it: one flipped bit, one bit time of extra latency, output data 200 ps after its clock edge, RD# together with OE#, the data bus driven while OE# is still asserted, no output while the input clock is stopped; `check_selftest.py` plants a wrong BIP, a wrong lane number and a non-idle block into a fallback stream compares the block scrambler with a bit-serial one, and runs the relock check on a clean relock, a partly filled first block and a bit flipped nine blocks later |
 | `tb-smoke`    | short-frame set: D = 0, D = 65,535, small and large steps, ramps, map, BIP errors, marker damage, lane outage, core, RX, TX and host resets, clock stop, a capture window around a lock loss, a scheduled step; the fallback smoke scenario; the shell register reads at reset in both images (`scripts/check_shell_map.py registers` with `tb_shell_map`) |
 | `tb-full`     | the smoke set plus steps at many word positions, map window bounds, BIP errors with maps and steps, outage over two ring laps, clock stop with a dead lane, repeated clock stops, 1,024-block frames, three intervals of full 16,384-block frames (about 2.5 min), capture readout and re-arm, a scheduled map and the statistics counters |
+| `tb-open`     | scenarios of open RTL defects, listed as one known miss until the RTL is mended (section 10) |
 
-The self-test and the smoke set are part of `make test`, the full set of `make full`. The
+The self-test, the smoke set and `tb-open` are part of `make test`, the full set of `make full`. The
 scenarios of `verif-tb` in `mk/verif.mk` (relock at D = 60,000, a MARKER_PERIOD change, steps
 across relocks, steps of all eight lanes in one word, ramps on all lanes, repeated maps, a core
 reset in mid-traffic) also run in `make test`.
@@ -230,3 +242,40 @@ share it. MARKER_PERIOD must be written before that restart.
 with its reset value, reads IMAGE_TYPE, LATENCY and BUILD_ID again at the end, and sweeps the
 core space with 15,360 reads and 337 writes that must all answer status 2. It simulates
 3.7 ms and takes about 75 s.
+
+## 10 Scenarios of Open Defects
+
+The scenarios below fail on the present RTL and pass once it follows the Specification. The run
+times are those of one scenario alone, harness and model together.
+
+| Scenario                 | Rule                                      | Run time |
+|--------------------------|-------------------------------------------|----------|
+| `tb_tx_restart`          | Specification, sections 3.2 and 10.2       | 18 s     |
+| `tb_xbar_pending_switch` | Specification, sections 6.1 and 6.2        | 8 s      |
+| `tb_xbar_pending_same`   | Specification, sections 6.1 and 6.2        | 9 s      |
+| `tb_sched_clash`         | Specification, section 13.3.3              | 29 s     |
+
+`tb_tx_restart` resets both transmit domains 100 times in one write, 7,002 bits apart, so that
+each restart moves 90 bits (22.5 tx_sclk cycles) against the 256-bit period of the time-base
+strobe on direction AB, while direction BA drifts on its own. Clock returns and power-up are
+not covered beyond the one power-up of every scenario. A restart in the other CLKDIVF phase whose
+first strobe comes in the cycle in which `phase_ready` rises must be loaded like any other, and
+so must one whose strobe comes one cycle later. The scenario needs one restart of each kind
+(`restart_alignment`), and the model checks every output bit at LAT0 after each restart. With
+seed 71 the scenario has three restarts of each kind.
+
+`tb_xbar_pending_switch` steps output lane 2 of direction AB to D = 60,000, accepts map
+0x76543010 (lane 2 from source 0) and arms map 0x76543300 while that switch still completes.
+XBAR_CTRL, XBAR_MAP, OUT_OFFSET and OUT_FLAGS are read before and after the completion and
+after the second map has switched. `tb_xbar_pending_same` arms 0x76543200 instead, which names
+the source that XBAR_MAP still shows for lane 2, so it is accepted at once and lane 2 ends on
+source 0. Neither may report a give-up.
+
+`tb_sched_clash` loads a table of 256 entries that write REWRITE of output lane 5 of direction
+AB, one on every key record, and starts it 11 times. After each start the host writes the same
+value to the same register, 1,024 times in all and every write within a table run. A scheduled
+write can therefore meet at most one host write cycle in 13.2, which gives 78 expected drops.
+SCHED_OVERRIDES must not exceed 119 (4.5 standard deviations above). Host and table write the
+same value, so the register and the output are the same whichever write is dropped, and the
+model predicts everything except SCHED_OVERRIDES and SCHED_STATUS bit 2.
+
