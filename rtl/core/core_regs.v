@@ -263,7 +263,7 @@ module core_regs (
     reg         access_sched;
     reg  [3:0]  aux_wait;
 
-    // a host request that comes while a scheduler write is in the sequencer
+    // a host request that has to wait for the sequencer
     reg         host_pending;
     reg  [1:0]  pending_held;
     reg  [1:0]  sched_held;
@@ -276,13 +276,21 @@ module core_regs (
     reg         sched_pending;
     reg  [15:0] sched_addr_q;
     reg  [31:0] sched_data_q;
+    wire        sched_now = sched_req || sched_pending;
 
+    // A scheduler write goes ahead of a host request that has not started,
+    // also in its arrival cycle, so that only a write arriving in the cycle
+    // in which a host write is applied can lose to it. An access can start
+    // in S_ANSWER of the one before, which keeps a host access behind a
+    // scheduled arm within 17 cycles.
+    //
     // The address is decoded as the access starts and the results are
     // registered with it, so the writes of the next cycle see only flags.
-    wire        starting    = state == S_IDLE && (host_now || sched_pending);
-    wire [15:0] start_addr  = req ? addr : host_pending ? host_addr : sched_addr_q;
-    wire        start_we    = req ? we : host_pending ? host_we : 1'b1;
-    wire [1:0]  start_held  = req ? held : host_pending ? pending_held | held : sched_held | held;
+    wire        starting    = (state == S_IDLE || state == S_ANSWER) && (host_now || sched_now);
+    wire [15:0] start_addr  = sched_pending ? sched_addr_q : sched_req ? sched_addr : req ? addr : host_addr;
+    wire [31:0] start_data  = sched_pending ? sched_data_q : sched_req ? sched_wdata : req ? wdata : host_data;
+    wire        start_we    = sched_now || (req ? we : host_we);
+    wire [1:0]  start_held  = (sched_pending ? sched_held : !sched_req && !req ? pending_held : 2'b00) | held;
 
     wire [3:0]  start_window = start_addr[15:12];
     wire        start_dir    = start_window == 4'd2;
@@ -318,27 +326,25 @@ module core_regs (
 
     wire        writable = write_pulse && !held[direction];
 
-    // Register block of an address: global registers of a direction, or one
-    // input or output lane. A scheduler write loses to a host write applied
-    // to the same block while it waits.
-    function [8:0] block_of;
-        input [15:4] address;
+    // Registers on which a scheduler write loses to a host write applied in
+    // its arrival cycle: one output lane block, or XBAR_NEXT and XBAR_CTRL
+    // of a direction. Bit 7 marks an address outside both.
+    function [7:0] clash_block;
+        input [15:2] address;
         begin
-            if (address[11:4] == 8'h00)
-                block_of = {address[15:12], 2'd0, 3'd0};
-            else if (address[11:8] == 4'h1)
-                block_of = {address[15:12], 2'd1, address[7:5]};
-            else if (address[11:9] == 3'd2)
-                block_of = {address[15:12], 2'd2, address[8:6]};
+            if (address[11:9] == 3'd2)
+                clash_block = {1'b0, address[15:12], address[8:6]};
+            else if (address[11:4] == 8'h00 && (address[3:2] == 2'd1 || address[3:2] == 2'd2))
+                clash_block = {1'b0, address[15:12], 3'd0} | 8'h08;
             else
-                block_of = {address[15:12], 2'd3, 3'd0};
+                clash_block = 8'h80;
         end
     endfunction
 
     wire       host_applied = state == S_WAIT && !access_sched && writable;
-    wire [15:4] sched_target = sched_req ? sched_addr[15:4] : sched_addr_q[15:4];
-    wire       sched_clash  = host_applied && (sched_req || sched_pending)
-                           && block_of(sched_target) == block_of(access_addr[15:4]);
+    wire [7:0] sched_block  = clash_block(sched_addr[15:2]);
+    wire       sched_clash  = host_applied && sched_req && !sched_block[7]
+                           && sched_block == clash_block(access_addr[15:2]);
 
     localparam [1:0] G_MAP    = 2'd0;
     localparam [1:0] G_NEXT   = 2'd1;
@@ -440,7 +446,7 @@ module core_regs (
             is_input     <= start_input;
             is_output    <= start_output;
             mapped       <= start_mapped;
-            aux_hit      <= !host_now ? 1'b0 : start_window == 4'd3 || start_window == 4'd4;
+            aux_hit      <= !sched_now && (start_window == 4'd3 || start_window == 4'd4);
             index        <= start_index;
             in_file      <= start_in_file;
             is_counter   <= start_counter;
@@ -630,7 +636,7 @@ module core_regs (
     reg  [8:0]  scan_word;
     reg  [4:0]  scan_added;
     reg  [31:0] scan_value;
-    wire        scan_go   = state == S_IDLE && !host_now && !sched_pending && !rst;
+    wire        scan_go   = state == S_IDLE && !host_now && !sched_now && !rst;
     wire        scan_take = scan_go && scan_kind <= T_MARKERS_OUT;
     wire        step_late = arm_value[1][22:0] >= position_end;
     wire        ramp_late = arm_value[4][22:0] >= position_end;
@@ -731,7 +737,7 @@ module core_regs (
             pending_held <= pending_held | held;
         if (sched_pending)
             sched_held <= sched_held | held;
-        if (req && state != S_IDLE) begin
+        if (req && !(starting && !sched_now)) begin
             host_pending <= 1'b1;
             pending_held <= held;
             host_we      <= we;
@@ -745,23 +751,21 @@ module core_regs (
             sched_data_q  <= sched_wdata;
         end
 
+        if (starting) begin
+            access_we    <= start_we;
+            access_addr  <= start_addr;
+            access_data  <= start_data;
+            access_sched <= sched_now;
+            if (sched_now)
+                sched_pending <= sched_pending && sched_req;
+            else
+                host_pending <= 1'b0;
+        end
+
         case (state)
             S_IDLE:
-                if (host_now) begin
-                    state        <= S_WAIT;
-                    access_we    <= req ? we : host_we;
-                    access_addr  <= req ? addr : host_addr;
-                    access_data  <= req ? wdata : host_data;
-                    access_sched <= 1'b0;
-                    host_pending <= 1'b0;
-                end else if (sched_pending) begin
-                    state         <= S_WAIT;
-                    access_we     <= 1'b1;
-                    access_addr   <= sched_addr_q;
-                    access_data   <= sched_data_q;
-                    access_sched  <= 1'b1;
-                    sched_pending <= sched_req;
-                end
+                if (starting)
+                    state <= S_WAIT;
 
             S_WAIT: begin
                 state <= aux_hit ? S_AUX : !mapped ? S_ANSWER : arming ? S_READ : S_DATA;
@@ -839,7 +843,7 @@ module core_regs (
             end
 
             default: begin
-                state      <= S_IDLE;
+                state      <= starting ? S_WAIT : S_IDLE;
                 ack        <= !access_sched;
                 sched_done <= access_sched;
                 if (!access_sched)

@@ -178,18 +178,23 @@ module xbar_ctrl (
     // A ring drops an armed switch when neither source shows a marker for
     // 65,536 records: its busy flag falls with the old source kept. That lane
     // is then reported as refused for an unlocked source.
-    reg [7:0] awaiting;
-    reg [7:0] seen_busy;
-    reg [7:0] dropped;
-    reg [2:0] dropped_lane;
-    integer   m;
+    //
+    // The old source is compared with the one taken at the arm, because the
+    // evaluation of a map that stays pending rewrites switch_src while the
+    // switch before it is still completing.
+    reg [7:0]  awaiting;
+    reg [7:0]  seen_busy;
+    reg [23:0] armed_src;
+    reg [7:0]  dropped;
+    reg [2:0]  dropped_lane;
+    integer    m;
 
     always @* begin
         dropped      = 8'd0;
         dropped_lane = 3'd0;
         for (m = 7; m >= 0; m = m - 1)
             if (awaiting[m] && seen_busy[m] && !lane_switch_busy[m]
-                && lane_src[3*m +: 3] != switch_src[3*m +: 3]) begin
+                && lane_src[3*m +: 3] != armed_src[3*m +: 3]) begin
                 dropped[m]   = 1'b1;
                 dropped_lane = m[2:0];
             end
@@ -199,9 +204,13 @@ module xbar_ctrl (
         if (rst) begin
             awaiting  <= 8'd0;
             seen_busy <= 8'd0;
+            armed_src <= 24'd0;
         end else begin
             seen_busy <= (seen_busy | (awaiting & lane_switch_busy)) & ~switch_arm;
             awaiting  <= (awaiting & ~(seen_busy & ~lane_switch_busy)) | switch_arm;
+            for (m = 0; m < 8; m = m + 1)
+                if (switch_arm[m])
+                    armed_src[3*m +: 3] <= switch_src[3*m +: 3];
         end
     end
 

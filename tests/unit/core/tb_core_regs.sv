@@ -58,6 +58,11 @@ module tb_core_regs;
     reg  [15:0]  damage_pending;
     reg  [15:0]  word_fill;
     reg  [15:0]  marker_started;
+    reg          sched_req;
+    reg  [15:0]  sched_addr;
+    reg  [31:0]  sched_wdata;
+    wire         sched_done;
+    wire         sched_lost;
 
     core_regs dut (
         .clk                (clk),
@@ -71,6 +76,11 @@ module tb_core_regs;
         .ack                (ack),
         .err                (err),
         .rdata              (rdata),
+        .sched_req          (sched_req),
+        .sched_addr         (sched_addr),
+        .sched_wdata        (sched_wdata),
+        .sched_done         (sched_done),
+        .sched_lost         (sched_lost),
         .xbar_next          (xbar_next),
         .xbar_arm           (xbar_arm),
         .xbar_clear         (xbar_clear),
@@ -148,6 +158,29 @@ module tb_core_regs;
         end
         xbar_arm_last <= xbar_arm;
         step_last     <= arm_step;
+    end
+
+    // scheduler answers, and every change of a REWRITE value in the order
+    // the writes took effect, as {lane, enable, lane number}
+    integer    sched_answers, sched_drops;
+    integer    rewrites;
+    reg [12:0] rewrite_log [0:7];
+    reg [143:0] rewrite_last;
+    integer    watch;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (sched_done) sched_answers = sched_answers + 1;
+            if (sched_lost) sched_drops = sched_drops + 1;
+            for (watch = 0; watch < 16; watch = watch + 1)
+                if ({rewrite_enable[watch], rewrite_lane[8*watch +: 8]} !== rewrite_last[9*watch +: 9]) begin
+                    if (rewrites < 8)
+                        rewrite_log[rewrites] = {watch[3:0], rewrite_enable[watch], rewrite_lane[8*watch +: 8]};
+                    rewrites = rewrites + 1;
+                end
+        end
+        for (watch = 0; watch < 16; watch = watch + 1)
+            rewrite_last[9*watch +: 9] <= {rewrite_enable[watch], rewrite_lane[8*watch +: 8]};
     end
 
     // -----------------------------------------------------------------------
@@ -478,6 +511,142 @@ module tb_core_regs;
     endtask
 
     // -----------------------------------------------------------------------
+    // Host write and scheduled write meeting
+    // -----------------------------------------------------------------------
+    // The scheduled write arrives lead cycles after the host request, or
+    // before it when lead is negative. An idle sequencer applies the host
+    // write in the cycle after its request, so lead = 1 is the one arrival
+    // in the cycle of the host write. A scheduled write that arrives earlier
+    // must take effect first, and one that arrives later after it.
+    //
+    // A host arm behind a scheduled arm waits longest. HOST_WAIT is 18
+    // cycles at the core ports, the latest acknowledge the shell takes.
+    localparam integer LEAD_FIRST = -12;
+    localparam integer LEAD_LAST  = 12;
+    localparam integer HOST_WAIT  = 17;
+
+    integer host_cycles;
+    integer host_longest;
+    integer meetings;
+    integer meeting_drops;
+
+    task automatic meet(input [15:0] host_address, input [31:0] host_value,
+                        input [15:0] sched_address, input [31:0] sched_value,
+                        input integer lead, input reg dropped);
+        integer c, answers_before, drops_before;
+        begin
+            repeat (20) @(negedge clk);
+            answers_before = sched_answers;
+            drops_before   = sched_drops;
+            rewrites       = 0;
+            host_cycles    = -1;
+            read_err       = 1'b0;
+            for (c = lead < 0 ? lead : 0; c <= 40; c = c + 1) begin
+                req         = c == 0;
+                we          = 1'b1;
+                addr        = host_address;
+                wdata       = host_value;
+                sched_req   = c == lead;
+                sched_addr  = sched_address;
+                sched_wdata = sched_value;
+                @(negedge clk);
+                if (ack && host_cycles < 0) begin
+                    host_cycles = c + 1;
+                    read_err    = err;
+                end
+            end
+            req       = 1'b0;
+            sched_req = 1'b0;
+            meetings  = meetings + 1;
+            meeting_drops = meeting_drops + sched_drops - drops_before;
+            if (host_cycles > host_longest)
+                host_longest = host_cycles;
+            if (host_cycles < 0 || host_cycles > HOST_WAIT || read_err) begin
+                $display("FAIL meet %h %h lead %0d: host ack after %0d cycles, err %b",
+                         host_address, sched_address, lead, host_cycles, read_err);
+                errors = errors + 1;
+            end
+            if (sched_answers + sched_drops - answers_before - drops_before != 1
+                || (sched_drops - drops_before == 1) != dropped) begin
+                $display("FAIL meet %h %h lead %0d: %0d done, %0d dropped, expected %0s",
+                         host_address, sched_address, lead, sched_answers - answers_before,
+                         sched_drops - drops_before, dropped ? "a drop" : "done");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // REWRITE changes seen in the last meeting, first and second
+    task automatic expect_rewrites(input [127:0] name, input integer lead, input integer count,
+                                   input [12:0] first, input [12:0] second);
+        begin
+            if (rewrites != count || (count > 0 && rewrite_log[0] !== first)
+                || (count > 1 && rewrite_log[1] !== second)) begin
+                $display("FAIL %0s lead %0d: %0d REWRITE changes %h %h, expected %0d %h %h", name, lead,
+                         rewrites, rewrite_log[0], rewrite_log[1], count, first, second);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task automatic sweep_meetings;
+        integer lead, order;
+        reg [8:0] host_value, sched_value;
+        begin
+            order = 0;
+
+            // same register: only lead 1 drops, otherwise arrival order
+            for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
+                order       = order + 1;
+                host_value  = {1'b1, 8'(4 * order)};
+                sched_value = {1'b1, 8'(4 * order + 1)};
+                meet(16'h1560, {23'd0, host_value}, 16'h1560, {23'd0, sched_value}, lead, lead == 1);
+                if (lead <= 0)
+                    expect_rewrites("same register", lead, 2, {4'd5, sched_value}, {4'd5, host_value});
+                else if (lead == 1)
+                    expect_rewrites("same register", lead, 1, {4'd5, host_value}, 13'd0);
+                else
+                    expect_rewrites("same register", lead, 2, {4'd5, host_value}, {4'd5, sched_value});
+                expect_read(16'h1560, {23'd0, lead <= 1 ? host_value : sched_value});
+            end
+
+            // another output lane: never dropped, a write of its cycle goes second
+            for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
+                order       = order + 1;
+                host_value  = {1'b1, 8'(4 * order + 2)};
+                sched_value = {1'b1, 8'(4 * order + 3)};
+                meet(16'h15A0, {23'd0, host_value}, 16'h1560, {23'd0, sched_value}, lead, 1'b0);
+                if (lead <= 0)
+                    expect_rewrites("other lane", lead, 2, {4'd5, sched_value}, {4'd6, host_value});
+                else
+                    expect_rewrites("other lane", lead, 2, {4'd6, host_value}, {4'd5, sched_value});
+            end
+
+            // the rest of the rule in the cycle of the host write
+            order       = order + 1;
+            sched_value = {1'b1, 8'(4 * order)};
+            meet(16'h156C, 32'h0000_0007, 16'h1560, {23'd0, sched_value}, 1, 1'b1);
+            expect_rewrites("same lane block", 1, 0, 13'd0, 13'd0);
+            meet(16'h2560, {23'd0, sched_value}, 16'h1560, {23'd0, sched_value}, 1, 1'b0);
+            expect_rewrites("other direction", 1, 2, {4'd13, sched_value}, {4'd5, sched_value});
+            meet(16'h1008, 32'h0000_000E, 16'h1004, 32'h7654_3201, 1, 1'b1);
+            meet(16'h1004, 32'h7654_3012, 16'h1004, 32'h7654_3201, 1, 1'b1);
+            expect_read(16'h1004, 32'h7654_3012);
+            meet(16'h1000, 32'h0000_0000, 16'h1004, 32'h7654_3201, 1, 1'b0);
+            meet(16'h100C, 32'h0000_0000, 16'h1004, 32'h7654_3210, 1, 1'b0);
+            expect_read(16'h1004, 32'h7654_3210);
+            meet(16'h2004, 32'h7654_3201, 16'h1004, 32'h7654_3201, 1, 1'b0);
+            meet(16'h1148, 32'h0000_0000, 16'h1144, 32'h0000_0000, 1, 1'b0);
+
+            // arming writes on both sides, for the longest host wait
+            for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1)
+                meet(16'h159C, 32'h0000_0001, 16'h155C, 32'h0000_0001, lead, 1'b0);
+            $display("meetings %0d, scheduled writes dropped %0d, longest host write %0d cycles",
+                     meetings, meeting_drops, host_longest);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
     // Scenarios
     // -----------------------------------------------------------------------
     integer d, j, k, n;
@@ -514,6 +683,16 @@ module tb_core_regs;
         damage_pending = 0;
         word_fill = 0;
         marker_started = 0;
+        sched_req = 1'b0;
+        sched_addr = 16'd0;
+        sched_wdata = 32'd0;
+        sched_answers = 0;
+        sched_drops = 0;
+        rewrites = 0;
+        rewrite_last = 144'd0;
+        host_longest = 0;
+        meetings = 0;
+        meeting_drops = 0;
         xbar_arms[0] = 0;
         xbar_arms[1] = 0;
         step_arms = 0;
@@ -771,6 +950,9 @@ module tb_core_regs;
         read_every_phase;
         check_counters;
         $display("longest access %0d cycles", longest);
+
+        // host and scheduled writes meeting at every offset
+        sweep_meetings;
 
         if (errors == 0)
             $display("PASS tb_core_regs");

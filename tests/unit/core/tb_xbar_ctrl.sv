@@ -72,20 +72,22 @@ module tb_xbar_ctrl;
     // -----------------------------------------------------------------------
     // Output lane state as the rings keep it
     // -----------------------------------------------------------------------
-    // A ring is busy for a while after the arm and then takes the new source,
-    // or with drop_next set keeps the old one.
+    // A ring is busy for busy_cycles after the arm and then takes the new
+    // source, or with drop_next set keeps the old one.
     reg [7:0]   flagged;
     integer     arms;
     integer     j;
     integer     countdown [0:7];
+    integer     busy_cycles;
     reg [23:0]  wanted_src;
     reg [159:0] wanted_offset;
     reg         drop_next;
+    reg [7:0]   switch_arm_seen = 8'd0;
 
     always @(posedge clk) begin
         for (j = 0; j < 8; j = j + 1) begin
             if (switch_arm[j]) begin
-                countdown[j] = 12;
+                countdown[j] = busy_cycles;
                 wanted_src[3*j +: 3]      = switch_src[3*j +: 3];
                 wanted_offset[20*j +: 20] = switch_offset[20*j +: 20];
                 lane_switch_busy[j]      <= 1'b1;
@@ -102,6 +104,7 @@ module tb_xbar_ctrl;
         end
         if (switch_arm != 8'd0)
             arms = arms + 1;
+        switch_arm_seen = switch_arm_seen | switch_arm;
         flagged = flagged | lane_refused;
     end
 
@@ -194,6 +197,91 @@ module tb_xbar_ctrl;
     endtask
 
     // -----------------------------------------------------------------------
+    // Map armed while a lane completes the switch of the map before
+    // -----------------------------------------------------------------------
+    // Output lane 2 runs at D = 60,000 and the first map moves it from input
+    // 2 to input 0. The second map is armed right after and is evaluated
+    // while lane 2 is still busy. With drop_next clear the switch completes
+    // and nothing may be refused. With drop_next set the ring gives the
+    // switch up and the map before must be reported refused on lane 2.
+    task automatic map_during_switch(input [127:0] name, input [31:0] second, input reg give_up);
+        integer lane;
+        begin
+            repeat (40) @(negedge clk);
+            marker_locked = 8'hFF;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                set_output(lane, lane, 0, lane == 2 ? 60000 : 0);
+                set_marker(lane, 66 * 400 + 12 * lane);
+            end
+            clear_flags;
+            busy_cycles = 3000;
+            switch_arm_seen = 8'd0;
+
+            arm_map(32'h7654_3010);
+            run_slots(400 + PERIOD / 2, 400 + PERIOD / 2);
+            expect_outcome({name, ", first map"}, 1, 0, 0, 8'h00);
+            if (switch_arm_seen !== 8'h04 || countdown[2] == 0) begin
+                $display("FAIL %0s: switches armed %b, lane 2 not busy", name, switch_arm_seen);
+                errors = errors + 1;
+            end
+            switch_arm_seen = 8'd0;
+
+            drop_next = give_up;
+            arm_map(second);
+            run_slots(400 + PERIOD / 2, 400 + PERIOD / 2);
+            if (second[10:8] == 3'd2) begin
+                if (pending || !accepted || refused || switch_arm_seen !== 8'h02) begin
+                    $display("FAIL %0s: second map not taken at once, pending %b accepted %b refused %b armed %b",
+                             name, pending, accepted, refused, switch_arm_seen);
+                    errors = errors + 1;
+                end
+            end else if (!pending || refused || switch_arm_seen !== 8'h00) begin
+                $display("FAIL %0s: second map not left pending, pending %b refused %b armed %b",
+                         name, pending, refused, switch_arm_seen);
+                errors = errors + 1;
+            end
+
+            // lane 2 ends its switch, or gives it up
+            while (countdown[1] != 0 || countdown[2] != 0)
+                @(negedge clk);
+            repeat (8) @(negedge clk);
+            drop_next = 1'b0;
+            if (give_up) begin
+                if (!refused || refusing_lane !== 3'd2 || cause !== 3'd1 || flagged !== 8'h04) begin
+                    $display("FAIL %0s: give-up not reported, refused %b lane %0d cause %0d flagged %b",
+                             name, refused, refusing_lane, cause, flagged);
+                    errors = errors + 1;
+                end
+                expect_offset({name, ", lane 2 kept"}, 2, 2, 0);
+            end else begin
+                if (refused || flagged !== 8'h00) begin
+                    $display("FAIL %0s: completed switch reported, refused %b lane %0d cause %0d flagged %b",
+                             name, refused, refusing_lane, cause, flagged);
+                    errors = errors + 1;
+                end
+                expect_offset({name, ", lane 2 switched"}, 2, 0, 24);
+            end
+            if (second[10:8] == 3'd2)
+                expect_offset({name, ", lane 1"}, 1, 0, 12);
+
+            // the second map at the next middle, when it was left pending
+            if (second[10:8] != 3'd2) begin
+                clear_flags;
+                switch_arm_seen = 8'd0;
+                run_slots(400 + PERIOD / 2, 400 + PERIOD / 2);
+                expect_outcome({name, ", second map"}, 1, 0, 0, 8'h00);
+                while (countdown[1] != 0 || countdown[2] != 0)
+                    @(negedge clk);
+                repeat (8) @(negedge clk);
+                expect_offset({name, ", lane 1"}, 1, 0, 12);
+                expect_offset({name, ", lane 2"}, 2, 3, -12);
+            end
+            busy_cycles = 12;
+            clear_flags;
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
     // Scenarios
     // -----------------------------------------------------------------------
     integer base;
@@ -214,6 +302,7 @@ module tb_xbar_ctrl;
         lane_changing = 8'd0;
         flagged = 8'd0;
         arms = 0;
+        busy_cycles = 12;
         drop_next = 1'b0;
         for (j = 0; j < 8; j = j + 1) begin
             set_output(j, j, 0, 0);
@@ -369,6 +458,11 @@ module tb_xbar_ctrl;
         expect_outcome("given up", 0, 1, 1, 8'h06);
         expect_offset("given up", 1, 1, 0);
         drop_next = 1'b0;
+
+        // a map left pending while lane 2 completes a long switch
+        map_during_switch("other source", 32'h7654_3300, 0);
+        map_during_switch("mapped source", 32'h7654_3200, 0);
+        map_during_switch("given up", 32'h7654_3300, 1);
 
         if (errors == 0)
             $display("PASS tb_xbar_ctrl");
