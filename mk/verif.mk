@@ -25,11 +25,12 @@ CHECKS += verif-unit verif-deadline verif-relock-split verif-arm-window verif-he
 # ----------------------------------------------------------------------------
 # The self-test runs stall1, relock60k, queue17, queue_cross, idle_period and
 # give_up (66,000 slots), which must pass, and then checks each against its
-# broken references.
+# broken references. map_pending and map_pending_mapped arm a map while a
+# lane at D = 60,000 still completes the switch of the map before.
 verif-unit:
 	@mkdir -p $(VERIF)/unit
 	$(VERIF_CORE) --selftest $(VERIF)/unit
-	$(VERIF_CORE) $(VERIF)/unit first_access
+	$(VERIF_CORE) $(VERIF)/unit first_access map_pending map_pending_mapped
 
 # Record stalls of 4 and 16 slots exceed the 24-cycle budget of the
 # Specification, section 3.3, so these miss until the budget changes.

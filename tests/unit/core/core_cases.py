@@ -529,6 +529,73 @@ def check_give_up(case, log, report):
     return ok
 
 
+# Output lane 2 is stepped to D = 60,000 and then moved to input 0 by a map
+# that the evaluation at slot 580 accepts. Its switch takes about 920 slots
+# to complete. A second map armed right after is evaluated while lane 2 still
+# completes. With lane 2 on input 3 it waits until lane 2 has switched, and
+# with lane 2 on input 2, its source in XBAR_MAP, it is taken at once and lane
+# 2 ends on input 0. Neither may report a switch given up.
+PENDING_FIRST = 0x76543010
+PENDING_SECOND = {"map_pending": 0x76543300, "map_pending_mapped": 0x76543200}
+
+
+def case_map_pending(name):
+    case = Case(name, 3000, seed=11)
+    arm_steps(case, 60, 60000, lanes=[2])
+    case.control(record_cycle(4 + 4 * 128 + 10), "map", PENDING_FIRST)
+    case.control(record_cycle(4 + 4 * 128 + 64 + 12), "map", PENDING_SECOND[name])
+    case.control(0, "log", 0, 0)
+    case.first_evaluation = 4 + 4 * 128 + 64
+    return case
+
+
+def check_map_pending(case, log, report):
+    ok = True
+    second = PENDING_SECOND[case.name]
+    statuses = [(cycle, int(fields[0], 16), fields[1]) for cycle, fields in log.of("X")]
+    flagged = [(cycle, fields[0]) for cycle, fields in log.of("K") if int(fields[0], 16) != 0]
+    refused = [(cycle, "0x%03x" % status) for cycle, status, _ in statuses if status & 4]
+    switched = [cycle for cycle, _, src in statuses
+                if src[-3] == "0" and cycle > record_cycle(case.first_evaluation)]
+    final = statuses[-1] if statuses else (0, 0, "")
+    if not switched:
+        report.append("FAIL %s: lane 2 never took input 0" % case.name)
+        return False
+    pending = [cycle for cycle, status, _ in statuses if status & 1]
+    accepted = [cycle for cycle, status, _ in statuses if status & 2]
+    report.append("%s: lane 2 on input 0 at cycle %d (%.0f slots after the first evaluation), "
+                  "status 0x%03x and sources %s at the end" % (case.name, switched[0],
+                  (switched[0] - record_cycle(case.first_evaluation)) / 13.2, final[1], final[2]))
+    if refused or flagged:
+        report.append("FAIL %s: refusal reported, status %s, lanes %s" % (case.name, refused[:3], flagged[:3]))
+        ok = False
+    if switched[0] - record_cycle(case.first_evaluation) < 128 * 13.2 * 2:
+        report.append("FAIL %s: lane 2 switched after %d cycles, the case needs a long switch"
+                      % (case.name, switched[0] - record_cycle(case.first_evaluation)))
+        ok = False
+    expected = "%o" % (0o76543000 if (second >> 8) & 7 == 2 else 0o76543300)
+    if final[2] != expected or final[1] & 7 != 2:
+        report.append("FAIL %s: status 0x%03x sources %s at the end, expected accepted and %s"
+                      % (case.name, final[1], final[2], expected))
+        ok = False
+    if (second >> 8) & 7 == 2:
+        late = [cycle for cycle in pending if cycle > record_cycle(case.first_evaluation + 128 + 8)]
+        if late:
+            report.append("FAIL %s: second map still pending at cycle %d" % (case.name, late[0]))
+            ok = False
+    else:
+        last_pending = max(pending) if pending else 0
+        taken = [cycle for cycle in accepted if cycle > switched[0]]
+        if not taken or taken[0] - switched[0] > 128 * 14:
+            report.append("FAIL %s: second map not accepted at the middle after lane 2 switched" % case.name)
+            ok = False
+        elif last_pending < switched[0]:
+            report.append("FAIL %s: second map left pending state at cycle %d, before lane 2 switched"
+                          % (case.name, last_pending))
+            ok = False
+    return ok
+
+
 # Each point takes three intervals. A map back to the identity is armed in
 # the first, so that the map of the second always moves output 4 to lane 5,
 # and a step of output 4 is armed at cycle k around the record that triggers
@@ -638,6 +705,8 @@ CASES = {
     "relock60k_split": (lambda: case_relock("relock60k_split"), check_relock_split),
     "queue17": (case_queue, check_queue),
     "give_up": (case_give_up, check_give_up),
+    "map_pending": (lambda: case_map_pending("map_pending"), check_map_pending),
+    "map_pending_mapped": (lambda: case_map_pending("map_pending_mapped"), check_map_pending),
     "arm_sweep": (case_sweep, check_sweep),
     "arm_sweep_map": (lambda: case_sweep("arm_sweep_map", SWEEP_ARM, "arm"), check_sweep),
     "queue_cross": (case_cross, check_cross),
