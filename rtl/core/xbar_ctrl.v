@@ -179,15 +179,15 @@ module xbar_ctrl (
     // 65,536 records: its busy flag falls with the old source kept. That lane
     // is then reported as refused for an unlocked source.
     //
-    // The old source is compared with the one taken at the arm, because the
-    // evaluation of a map that stays pending rewrites switch_src while the
-    // switch before it is still completing.
+    // The lane's source is compared with the new source taken at the arm,
+    // because the evaluation of a map that stays pending rewrites switch_src
+    // while the switch before it is still completing.
     reg [7:0]  awaiting;
     reg [7:0]  seen_busy;
     reg [23:0] armed_src;
     reg [7:0]  dropped;
     reg [2:0]  dropped_lane;
-    integer    m;
+    integer    m, q;
 
     always @* begin
         dropped      = 8'd0;
@@ -208,9 +208,9 @@ module xbar_ctrl (
         end else begin
             seen_busy <= (seen_busy | (awaiting & lane_switch_busy)) & ~switch_arm;
             awaiting  <= (awaiting & ~(seen_busy & ~lane_switch_busy)) | switch_arm;
-            for (m = 0; m < 8; m = m + 1)
-                if (switch_arm[m])
-                    armed_src[3*m +: 3] <= switch_src[3*m +: 3];
+            for (q = 0; q < 8; q = q + 1)
+                if (switch_arm[q])
+                    armed_src[3*q +: 3] <= switch_src[3*q +: 3];
         end
     end
 
