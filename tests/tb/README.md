@@ -272,10 +272,16 @@ the source that XBAR_MAP still shows for lane 2, so it is accepted at once and l
 source 0. Neither may report a give-up.
 
 `tb_sched_clash` loads a table of 256 entries that write REWRITE of output lane 5 of direction
-AB, one on every key record, and starts it 11 times. After each start the host writes the same
-value to the same register, 1,024 times in all and every write within a table run. A scheduled
-write can therefore meet at most one host write cycle in 13.2, which gives 78 expected drops.
-SCHED_OVERRIDES must not exceed 119 (4.5 standard deviations above). Host and table write the
+AB, one on every key record, and starts it 20 times, 54,000 bits apart, leaving out the run that
+would meet the marker of lane 5. After each start the host writes the same value to the same
+register 52 times, 1,040 times in all and every write within a table run. Each write goes into
+the chip 300 to 432 ns after the previous one was taken, which is longer than a response takes
+and spreads over more than one record period (132 ns), so the cycle in which a host write is
+applied does not depend on the previous write or on the scheduler. A scheduled write therefore
+meets a host write in one cycle in 13.2, which gives 78.8 expected drops, and SCHED_OVERRIDES
+must not exceed 117 (4.5 standard deviations above). A host write sent as soon as the previous
+one is answered is applied at a fixed distance from the scheduled write that held it, so its
+drop rate depends on that distance and says nothing about the rule. Host and table write the
 same value, so the register and the output are the same whichever write is dropped, and the
 model predicts everything except SCHED_OVERRIDES and SCHED_STATUS bit 2.
 
