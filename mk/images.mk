@@ -41,9 +41,10 @@ shell-lock-check: $(FLOW)/synth/fallback_top.stage
 # ----------------------------------------------------------------------------
 # flow/pnr.sh binds the routes of constraints/shell_routes.py before routing.
 # SHELL_ROUTES= routes without them, and SHELL_LOCK= drops both locks. The
-# routes start on the locked switch LUT sites, so they are written again from
-# a routed build made with the new shell lock after the shell lock changes:
-#   make full-pnr SHELL_ROUTES=
+# routes start on the locked switch LUT sites, so they are written again
+# after the shell lock changes, from a routed build whose switch LUTs sit on
+# the new lock's sites: the build the lock was written from, or one made with
+# the new lock (make full-pnr SHELL_ROUTES=). Then:
 #   make shell-routes
 SHELL_ROUTES_FROM ?= $(FLOW)/pnr/seed$(SEED)
 
