@@ -332,6 +332,63 @@ test, and are not fixed.
        to build. The RAM models of flow/netlist_cells.v repeat one another and
        parts of the DP16KD model (the largest pairs of the duplicates listing
        of this change).
+   * - K-63
+     - The transmit restart checks reach the restart in the other CLKDIVF
+       phase whose first strobe is seen in the cycle in which the phase is
+       found with one strobe value per phase in the shelltx sweep, and with
+       the fixed timing of seed 71 in tb_tx_restart (its alignment check
+       fails when the restarts no longer hit that cycle). The sweep passes
+       with the mend and also with a hold-off of one or two cycles, because
+       a stale constant shows only when the loaded offset is 60. A strobe
+       seen in the three cycles after the phase is found is skipped, so the
+       load can come one strobe period (64 cycles) later, inside the
+       4,096-cycle load wait.
+   * - K-64
+     - The relock check of the top-level testbench (checks.relock) cannot
+       see a first new block that is wholly fill, which at the pins looks
+       like an unlocked block, and it assumes that output lane j carries
+       input lane j at a constant D around the relock. The model leaves up to
+       about 8,000 bits after a relock unpredicted (the uncertain lock
+       instant), so only that check and the latency windows cover them.
+   * - K-65
+     - tb_switch_bip hits the lone second read of output lane 7 only while
+       the switch position falls inside its word (bit 53 on AB, bit 6 on BA
+       with the time-base offset of the present shell). Nothing checks that
+       the condition is still hit after a change that moves the word
+       boundaries.
+   * - K-66
+     - A host CHANGE_CTRL arm that meets a scheduled arm is answered 17 core
+       cycles after its request (18 at the core ports), above the 16 cycles
+       of the Interface Specification, section 3.4. The shell accepts an
+       acknowledge up to 18 cycles after the request, so the access completes
+       with no margin.
+   * - K-67
+     - A scheduled write that meets a host write to another register waits
+       until the sequencer is free, 3 to 8 core cycles depending on the host
+       access, while the Specification, section 13.3.3, says one cycle. Only
+       the order of the two writes is checked (tb_core_regs).
+   * - K-68
+     - tests/known_misses.txt states the failure of each listed check as log
+       patterns, and scripts/run_checks.py counts any other failure line as a
+       new fault. A fault that prints none of the words it looks for (FAIL,
+       Error, Assertion, Traceback, timed out and the like) is not seen.
+       run_checks writes its logs to build/logs of the checkout whatever
+       BUILD is.
+   * - K-69
+     - A bitstream given to make flash as FLASH_BIT_<image> skips that image's
+       routed checks. The flash names it as unchecked but does not fail.
+       scripts/run_record.py keeps only the notes section of an earlier
+       record of the same name.
+   * - K-70
+     - The bound of tb_sched_clash (117 drops in 1,040 host writes) holds
+       only for host writes whose apply cycle is independent of the
+       scheduler, which the scenario makes with open-loop gaps of 300 to 432
+       ns. tb_core_regs sweeps one scheduled write against one host request
+       and cannot see effects of a sequence of writes. The model does not
+       predict drops: after a host write meets a scheduled write of the same
+       value it leaves SCHED_OVERRIDES and SCHED_STATUS bit 2 unpredicted, and
+       it marks writes to XBAR_MAP and LOCK_SUMMARY as possible clashes,
+       which the Specification does not name.
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.
