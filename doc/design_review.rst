@@ -174,7 +174,8 @@ A test named as not yet written is listed in the known issues.
      - Phase changes are queued with their ring entry and adopted by the
        reader only there.
      - Ring unit scenario phase_skip and top-level scenario tb_lane_outage
-       (relock at a new phase). The case at D = 60,000 is not run yet
+       (relock at a new phase). The case at D = 60,000 runs as core unit
+       cases relock60k and relock60k_split
    * - R-18
      - The TX PLLs feed back internally, so the route of the fabric reference
        switch in front of CLKI sets the TX phase. Moving only the switch LUT
@@ -318,8 +319,9 @@ written yet.
        records, or entries before e_first, precede every logged change, so
        that word holds no valid bit of the old phase and the stated claim
        holds.
-     - Ring unit scenario phase_skip at D = 60,000 with the first new block
-       compared bit by bit, the case left open in R-17 (proposed)
+     - Core unit case relock60k_split (verif-relock-split), which compares
+       every bit of lane 3 around a relock at D = 60,000, the first new
+       block included
    * - R-27
      - Records held 4 slots (264 bits) at the core ports and then delivered
        back to back catch up by 26 bits per slot. Words s + 9 to s + 14,

@@ -107,13 +107,6 @@ test, and are not fixed.
      - The USB output flops are not forced into the I/O cells, and the TXE#
        input reaches its flop through one or two LUT levels. No I/O timing of
        the USB interface is checked.
-   * - K-25
-     - After a relock at D = 60,000 the first 10 bits (up to 65) of the new
-       phase are sent as fill, because the reader adopts the new phase at the
-       first word whose first input position reaches the change, although
-       section 7.3 states that only the bits between the last old block and
-       the first new block become fill (verif-relock-split, a listed miss;
-       R-26 proposes adoption at the word's last input position).
    * - K-26
      - A map's skew is taken from each lane's last tagged marker. After one
        missed marker of a source the skew is one marker interval off, so the
@@ -515,7 +508,7 @@ by the runs and tests named.
    * - K-9
      - Relock at a new block phase at D = 60,000: verif-unit relock60k and
        the top-level scenario tb_relock_dmax (latency 60,792 on all 16 lanes
-       after the relock). The fill split at the relock stays open as K-25.
+       after the relock).
    * - K-13
      - The fallback image runs at the top level (tb_fallback_smoke in
        tb-smoke: idle stream on all 16 lanes bit for bit, shell registers,
@@ -535,3 +528,9 @@ by the runs and tests named.
        shell placement lock and multiboot flash are built and tested
        (Specification, section 13, Interface Specification, sections 5.3 to
        5.6 and 7).
+   * - K-25
+     - The first block of a new block phase leaves whole after a relock. The
+       reader adopts a logged change in the first word whose last input
+       position reaches it (Specification, section 7.3). verif-relock-split
+       checks every bit of lane 3 around a relock at D = 60,000, with the old
+       and new bits at L + D and fill only between them.

@@ -431,20 +431,25 @@ lies before p's e_first, or when it lies outside the phase region of the word.
 Word m of all lanes is read in one read tick, three core cycles after the
 record of lane 7 for slot m - 9 has reached the ring memory. Output lane k
 reads in cycle k of the tick. A word whose step or switch lands on a bit other
-than bit 0 needs a second read, which lane k makes in cycle 8 + k. A tick with a
-second read lasts 16 cycles, or 17 when all eight lanes make one, and a tick
-without lasts 9. The next tick starts no earlier than the end of the previous
-one. The words of one lane therefore reach
-the output marker engine at least 8 cycles apart.
+than bit 0 needs a second read. The second reads of a tick are made in lane
+order from cycle 8 on, so a second read of lane 7 alone follows its first read
+at once. A tick with a second read lasts 16 cycles, or 17 when all eight lanes
+make one, and a tick without lasts 9. The next tick starts no earlier than the
+end of the previous one. The words of one lane therefore reach the output
+marker engine at least 8 cycles apart.
 
 The reader uses one phase per word and adopts at most one logged change per
 word. It adopts the next change (e_c, ph_c) of its source's log at the first
-word whose first input position 66m - L - D - O_j is at least 66 x e_c + ph_c.
-Bits of a word that map to entries at or beyond e_c under the old phase, or
-before e_c under the new one, are fill. The adopted entry bounds reads in the
-same way as e_first and lapses after 1,024 entries. Bits that were delayed
-before a relock therefore leave with exactly the delay they had, and only the
-bits between the last old block and the first new block become fill.
+word whose last input position 66m + 65 - L - D - O_j is at least
+66 x e_c + ph_c, which is the word that holds the first bit of the first new
+block. Bits of a word that map to entries at or beyond e_c under the old phase,
+or before e_c under the new one, are fill. The adopted entry bounds reads in
+the same way as e_first and lapses after 1,024 entries. A logged change lies
+at e_first or follows at least 63 unlocked records (section 4.1), so no word
+holds valid bits of both phases. Bits that were delayed before a relock
+therefore leave with the delay they had, every bit of the first new block
+leaves at LAT0 + D + O_j after it arrived, and only the bits between the last
+old block and the first new block become fill.
 
 At a switch (section 6.2) the word that holds N is built from a read under p,
 O_j and p's phase for the bits before N, and a read under q, O' for the bits
@@ -453,8 +458,8 @@ and log place as they stood after q's record at the entry of N was written.
 
 A change of D can move the read position past more than one logged change in
 one word. The reader still adopts one change per word, each in the first word
-whose first input position has reached it, so the further changes are adopted in
-the following words. The first input position of a word is taken at the D of its
+whose last input position has reached it, so the further changes are adopted in
+the following words. The input positions of a word are taken at the D of its
 bit 0, which in a word that holds a change is D_old. In each word, bits in
 entries at or beyond the next logged change under the adopted phase are fill,
 and so are bits before the adopted change, even where the ring memory holds

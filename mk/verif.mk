@@ -23,10 +23,10 @@ CHECKS += verif-unit verif-deadline verif-relock-split verif-arm-window verif-he
 # ----------------------------------------------------------------------------
 # Core direction cases (Verilator, checked against the stated rules)
 # ----------------------------------------------------------------------------
-# The self-test runs stall1, relock60k, queue17, queue_cross, idle_period and
-# give_up (66,000 slots), which must pass, and then checks each against its
-# broken references. map_pending and map_pending_mapped arm a map while a
-# lane at D = 60,000 still completes the switch of the map before.
+# The self-test runs stall1, relock60k, queue17, queue_cross, idle_period,
+# give_up (66,000 slots) and switch_bip7, which must pass, and then checks each
+# against its broken references. map_pending and map_pending_mapped arm a map
+# while a lane at D = 60,000 still completes the switch of the map before.
 verif-unit:
 	@mkdir -p $(VERIF)/unit
 	$(VERIF_CORE) --selftest $(VERIF)/unit

@@ -81,8 +81,25 @@ def ring_pieces(run, lane, high_r):
             _source_pieces(run, lane, pieces, source, offset, phi, low, high)
     pieces.sort(key=lambda piece: piece[0])
 
-    blanks = [(change, change + 66) for change, _ in regimes]
-    return _paint_unknown(pieces, blanks), RegimeList(regimes, earliest_starts, hidden, pieces)
+    blanks = [_adoption_fill(run, lane, change, earliest, phi)
+              for (change, phi), earliest in zip(regimes, earliest_starts)]
+    return _paint(pieces, blanks), RegimeList(regimes, earliest_starts, hidden, pieces)
+
+
+# The reader adopts a logged change in the first word whose last ring
+# position reaches it, so the bits of that word before the change are fill
+# under the new phase. Where the word boundary is not known, because T0, the
+# D of that word or the change itself is open, they are unknown.
+def _adoption_fill(run, lane, change, earliest, phi):
+    t0 = run.rx.t0
+    if t0 is not None and earliest == change:
+        delays = {0} | {d for _, d in lane.delays}
+        fits = [d for d in delays
+                if all(lane.delay_at_position(change + k.LAT_L + d + step) == d for step in (-66, 0, 65))]
+        if len(fits) == 1:
+            n = change + k.LAT_L + fits[0]
+            return (change - (n - t0) % 66, change, "F", phi)
+    return (earliest - 65, change, "U", None)
 
 
 # Phase regimes of a lane's ring as (first ring position, phase). The list
@@ -172,18 +189,20 @@ def _data_pieces(run, lane, pieces, source, offset, phi, first, last, r_end):
         pieces.append((cursor, r_end, "D", (source, offset, (phi - offset) % 66)))
 
 
-def _paint_unknown(pieces, blanks):
+def _paint(pieces, blanks):
+    blanks = sorted(blank for blank in blanks if blank[1] > blank[0])
     if not blanks:
         return pieces
     result = []
-    blanks = sorted(blanks)
     for r0, r1, kind, info in pieces:
-        cuts = [(max(b0, r0), min(b1, r1)) for b0, b1 in blanks if b0 < r1 and b1 > r0]
+        cuts = [(max(b0, r0), min(b1, r1), paint, value) for b0, b1, paint, value in blanks if b0 < r1 and b1 > r0]
         cursor = r0
-        for c0, c1 in cuts:
+        for c0, c1, paint, value in cuts:
+            if c0 < cursor:
+                continue
             if c0 > cursor:
                 result.append((cursor, c0, kind, info))
-            result.append((c0, c1, "U", None))
+            result.append((c0, c1, paint, value))
             cursor = c1
         if cursor < r1:
             result.append((cursor, r1, kind, info))
@@ -262,7 +281,7 @@ class LaneOutput:
 
     # Words after a change of D that crosses logged phase changes
     # (Specification, section 7.3). The reader adopts at most one logged
-    # change per word, when the word's first ring position, taken at the D of
+    # change per word, when the word's last ring position, taken at the D of
     # its bit 0, has reached it. Bits under the adopted phase that lie before
     # the adopted change or in entries at or beyond the next one are fill.
     # A change whose block lock is not known exactly has a range of possible
@@ -280,23 +299,23 @@ class LaneOutput:
                 value = d
             return value
 
-        def reached(index, first):
-            if regimes[index] <= first:
+        def reached(index, last):
+            if regimes[index] <= last:
                 return True
-            return None if regimes.earliest[index] <= first else False
+            return None if regimes.earliest[index] <= last else False
 
         word = n_start - (n_start - t0) % 66
-        first = word - 66 - k.LAT_L - delay_at(word - 66)
+        last = word - 1 - k.LAT_L - delay_at(word - 66)
         states = set()
         for index in range(-1, len(regimes)):
-            if index == -1 or reached(index, first) is not False:
-                if index + 1 >= len(regimes) or reached(index + 1, first) is not True:
+            if index == -1 or reached(index, last) is not False:
+                if index + 1 >= len(regimes) or reached(index + 1, last) is not True:
                     states.add(index)
         while word < n_end:
-            first = word - k.LAT_L - delay_at(word)
+            last = word + 65 - k.LAT_L - delay_at(word)
             moved = set()
             for index in states:
-                step = reached(index + 1, first) if index + 1 < len(regimes) else False
+                step = reached(index + 1, last) if index + 1 < len(regimes) else False
                 if step is not True:
                     moved.add(index)
                 if step is not False:

@@ -1096,13 +1096,11 @@ module ring_engine #(
         end
     endfunction
 
-    // P3: how far the word is past the change, and adoption of at most one
-    // change per word
+    // P3: adoption of at most one change per word, in the first word whose
+    // last input position reaches the change
     wire [EW-1:0] lead3       = base_a3[EW-1:0] - cand3[EW-1:0];
     wire [7:0]    cand_sum    = {1'b0, a_rem3} + {1'b0, cand3[EW+6:EW]};
-    wire [1:0]    lead_carry3 = cand_sum == 8'd0 ? 2'd0 : cand_sum <= 8'd66 ? 2'd1 : 2'd2;
-    wire          adopt       = cand_on3 && !lead3[EW-1] &&
-                                (lead3[EW-2:2] != 0 || lead3[1:0] >= lead_carry3);
+    wire          adopt       = cand_on3 && !lead3[EW-1] && (lead3 != 0 || cand_sum < 8'd66);
 
     // The adopted entry bound lapses once the word is 1,024 entries past it.
     wire [EW-1:0] start_rel    = base_a3[EW-1:0] - start3;
@@ -1488,18 +1486,24 @@ module ring_engine #(
 
     reg           split7, whole7, carry7;
     reg  [15:0]   delta_old7, last7;
+    wire [15:0]   delta_new7;
+
+    // A second read right behind its own lane's first read (lane 7 alone in
+    // a tick) takes the move from P7, because index_delta is written one
+    // cycle too late for it.
+    wire          delta_ahead6 = (split7 || whole7) && lane_rd[2:0] == lane6;
 
     always @(posedge clk) begin
         split7     <= v6 && !b6 && sw6;
         whole7     <= v6 && !b6 && sin_swap6[0];
         carry7     <= last_reach >= 8'd66;
-        delta_old7 <= index_delta[lane6];
+        delta_old7 <= delta_ahead6 ? delta_new7 : index_delta[lane6];
         last7      <= last_entry[lane6];
     end
 
     wire [15:0]   q7         = q_rd[15:0];
     wire [15:0]   q_b7       = q_b_rd[15:0];
-    wire [15:0]   delta_new7 = whole7 ? last7 + 16'd1 - q7
+    assign        delta_new7 = whole7 ? last7 + 16'd1 - q7
                              : delta_old7 + q7 + {15'd0, carry7} - q_b7;
     wire [15:0]   delta_a7   = whole7 ? delta_new7 : delta_old7;
     wire [15:0]   delta_b7   = whole7 || split7 ? delta_new7 : delta_old7;

@@ -2,6 +2,7 @@
 # test_switch_rules.py - map switch, arm rules and timing windows
 # ============================================================================
 import os
+import types
 import unittest
 
 from model import constants as k
@@ -9,7 +10,7 @@ from model.control import Controller
 from model.direction import OutLane, XbarState
 from model.events import Ambiguity
 from model.inputs import LaneInput
-from model.output import adoption_hazards
+from model.output import _adoption_fill, _paint, adoption_hazards
 from tests.model.runs import direction_bits, run_folder, run_model
 from tests.model.stimulus import pack_direction, unpack, write_run
 from tests.model.test_model_run import BASE, MARKER_SENT, make_run, read, regs, write
@@ -123,6 +124,27 @@ class SwitchMarkerTest(unittest.TestCase):
 
 
 class AdoptionTest(unittest.TestCase):
+    # A change at ring position 100,011 with phase 11 leaves at n = 100,737 at
+    # D = 0. With T0 = 44 its word starts at 100,694, so ring positions
+    # 99,968 to 100,010 are fill of the new phase and the new block is data.
+    def test_word_before_a_change_is_fill_of_the_new_phase(self):
+        run = types.SimpleNamespace(rx=types.SimpleNamespace(t0=44))
+        lane = OutLane(4)
+        blank = _adoption_fill(run, lane, 100011, 100011, 11)
+        self.assertEqual(blank, (99968, 100011, "F", 11))
+        pieces = [(99000, 100011, "F", 4), (100011, 101000, "D", (4, 0, 11))]
+        self.assertEqual(_paint(pieces, [blank]), [(99000, 99968, "F", 4), (99968, 100011, "F", 11),
+                                                   (100011, 101000, "D", (4, 0, 11))])
+
+    def test_open_word_grid_leaves_the_word_before_a_change_unknown(self):
+        lane = OutLane(4)
+        unknown = types.SimpleNamespace(rx=types.SimpleNamespace(t0=None))
+        self.assertEqual(_adoption_fill(unknown, lane, 100011, 100011, 11), (99946, 100011, "U", None))
+        known = types.SimpleNamespace(rx=types.SimpleNamespace(t0=44))
+        self.assertEqual(_adoption_fill(known, lane, 100011, 99000, 11), (98935, 100011, "U", None))
+        lane.delays = [(100700, 30), (100800, 0)]
+        self.assertEqual(_adoption_fill(known, lane, 100011, 100011, 11), (99946, 100011, "U", None))
+
     def test_step_across_queued_phase_changes_is_not_predicted(self):
         # D falls from 5,000 to 0 at 150,000: the read position jumps from
         # 144,274 to 149,274 over two queued changes

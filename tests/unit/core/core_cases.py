@@ -15,7 +15,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, ROOT)
-from model.lane_format import FILL_BLOCK, is_marker_pattern, marker_block  # noqa: E402
+from model.lane_format import FILL_BLOCK, bip8, byte_of, is_marker_pattern, marker_block  # noqa: E402
 
 C0 = 20
 L = 726
@@ -234,9 +234,9 @@ class Reference:
         queue = list(self.pushes)
         self.pop_words = []
         for m in range(0, m_last + 1):
-            first = 66 * m - L - self.delay(66 * m)
+            last = 66 * m + 65 - L - self.delay(66 * m)
             visible = [item for item in queue if item[0] <= m - 9]
-            while visible and first >= 66 * visible[0][0] + visible[0][1]:
+            while visible and last >= 66 * visible[0][0] + visible[0][1]:
                 bound, phi = visible.pop(0)
                 queue.remove((bound, phi))
                 self.pop_words.append(m)
@@ -697,7 +697,135 @@ def check_cross(case, log, report):
     return ok
 
 
+# Output 7 takes lane 1 at D = 0 while lane 7 leads every other lane on the
+# wire. The switch lands on bit 5 of its word, so that word needs a second
+# read, which follows lane 7's first read at once because no other lane has
+# one in the tick. The input markers carry their true BIP except for the
+# syndromes of SWITCH_ERRORS, and each output marker must carry the BIP of the
+# bits sent since the one before, XOR the syndrome of its source record.
+SWITCH_LANES = {0: (4, 25), 1: (5, 17), 2: (4, 40), 3: (4, 55), 4: (5, 2), 5: (5, 30), 6: (5, 45), 7: (4, 5)}
+SWITCH_ARM = 4 + 3 * 128 + 10
+SWITCH_MAP = 0x16543210
+SWITCH_ERRORS = {(7, 4 + 4 * 128): 0x5A, (1, 5 + 4 * 128): 0x33, (3, 4 + 2 * 128): 0x81}
+
+
+def case_switch_bip():
+    case = Case("switch_bip7", 4 + 128 * 6 + 20, seed=7)
+    for lane, (slot, phase) in SWITCH_LANES.items():
+        case.marker_slot[lane] = slot
+        case.phase[lane] = phase
+        case.schedule[lane] = [(0, phase)]
+    case.control(record_cycle(SWITCH_ARM), "map", SWITCH_MAP)
+    case.make_records()
+
+    # true BIP3 in every marker after the first, with the planted syndromes
+    blocks = {}
+    for index, (slot, lane, locked, phase, block) in enumerate(case.records):
+        blocks[(lane, slot)] = index
+    for lane in range(8):
+        parity, started = 0, False
+        for slot in range(case.slots):
+            index = blocks[(lane, slot)]
+            block = case.records[index][4]
+            if case.is_marker(lane, slot):
+                if started:
+                    bip3 = parity ^ SWITCH_ERRORS.get((lane, slot), 0)
+                    block = marker_block(lane, bip3)
+                    record = case.records[index]
+                    case.records[index] = record[:4] + (block,)
+                started, parity = True, 0
+            parity ^= bip8(block)
+
+    # N at lane 7's first marker after the evaluation, and O' = -s
+    evaluation = SWITCH_ARM - 10 + 64
+    slot_p = min(s for s in range(evaluation + 2, case.slots) if case.is_marker(7, s))
+    case.switch_n = 66 * slot_p + SWITCH_LANES[7][1] + L
+    first_p, first_q = SWITCH_LANES[7], SWITCH_LANES[1]
+    case.switch_offset = (66 * first_p[0] + first_p[1]) - (66 * first_q[0] + first_q[1])
+    if case.switch_n % 66 == 0:
+        raise ValueError("switch_bip7: the switch must not land on bit 0")
+    case.checked = (20, case.slots - 20)
+    return case
+
+
+def switch_source(case, lane, n):
+    """Source lane, ring position and source slot of output position n."""
+    if lane == 7 and n >= case.switch_n:
+        source, r = 1, n - L - case.switch_offset
+    else:
+        source, r = lane, n - L
+    phase = SWITCH_LANES[source][1]
+    return source, r, (r - phase) // 66, (r - phase) % 66
+
+
+def check_switch_bip(case, log, report):
+    ok = True
+    if log.order_errors:
+        report.append("FAIL %s: words out of order or repeated, first %s" % (case.name, log.order_errors[:3]))
+        ok = False
+    records = dict(((r[1], r[0]), r[4]) for r in case.records)
+    m_low, m_high = case.checked
+    markers_checked = 0
+    for lane in range(8):
+        stream = 0
+        for m in range(m_low, m_high + 1):
+            word = log.words.get((lane, m))
+            if word is None:
+                report.append("FAIL %s lane %d: word %d missing" % (case.name, lane, m))
+                return False
+            stream |= word << (66 * (m - m_low))
+        base = 66 * m_low
+
+        # data bits against the sources, marker BIP fields aside
+        wrong = []
+        for n in range(base + 66 * 30, 66 * (m_high + 1)):
+            source, r, slot, p = switch_source(case, lane, n)
+            block = records[(source, slot)]
+            if case.is_marker(source, slot) and (BIP_BITS >> p) & 1:
+                continue
+            if ((stream >> (n - base)) & 1) != (block >> p) & 1:
+                wrong.append((n // 66, n % 66))
+        if wrong:
+            report.append("FAIL %s lane %d: %d data bits differ, first at %s"
+                          % (case.name, lane, len(wrong), wrong[:4]))
+            ok = False
+
+        # markers as the far end sees them, on the lane's block phase
+        start = base + (SWITCH_LANES[lane][1] - base) % 66
+        previous, parity = None, 0
+        bad = []
+        for n in range(start, 66 * (m_high + 1) - 65, 66):
+            block = (stream >> (n - base)) & ((1 << 66) - 1)
+            if is_marker_pattern(block):
+                if previous is not None:
+                    source, r, slot, p = switch_source(case, lane, n)
+                    if lane == 7 and n == case.switch_n and FAULT != "syndrome":
+                        slot = (n - L - SWITCH_LANES[7][1]) // 66
+                        source = 7
+                    expected = SWITCH_ERRORS.get((source, slot), 0)
+                    error = byte_of(block, 3) ^ parity
+                    markers_checked += 1
+                    if error != expected or byte_of(block, 7) != (~byte_of(block, 3) & 0xFF):
+                        bad.append("marker at %d (word %d bit %d): BIP3 0x%02x, BIP7 0x%02x, interval 0x%02x, "
+                                   "syndrome 0x%02x expected" % (n, n // 66, n % 66, byte_of(block, 3),
+                                                                 byte_of(block, 7), parity, expected))
+                previous, parity = n, 0
+            parity ^= bip8(block)
+        if bad:
+            report.append("FAIL %s lane %d: %s" % (case.name, lane, "; ".join(bad[:3])))
+            ok = False
+    sources = [fields[1] for _, fields in log.of("X")]
+    report.append("%s: switch of output 7 at N = %d (word %d bit %d), %d markers checked, sources %s"
+                  % (case.name, case.switch_n, case.switch_n // 66, case.switch_n % 66, markers_checked,
+                     sources[-1] if sources else "76543210"))
+    if not sources or sources[-1] != "16543210":
+        report.append("FAIL %s: output 7 never took lane 1" % case.name)
+        ok = False
+    return ok
+
+
 CASES = {
+    "switch_bip7": (case_switch_bip, check_switch_bip),
     "stall1": (lambda: case_stall(1), check_stall),
     "stall4": (lambda: case_stall(4), check_stall),
     "stall16": (lambda: case_stall(16), check_stall),

@@ -35,6 +35,7 @@ REFERENCE_FAULTS = [
     ("reader", ["queue_cross"]),
     ("idle", ["idle_period"]),
     ("switch", ["give_up"]),
+    ("syndrome", ["switch_bip7"]),
 ]
 
 # RTL faults planted in a copy: name, file, old text, new text, cases that
@@ -63,6 +64,13 @@ FAULTS = [
     ("first-request", "rtl/core/core_passthrough.v",
      "req_q           <= reg_req;", "req_q           <= reg_req && !rst_q;",
      ["first_access"]),
+    ("delta-forward", "rtl/core/ring_engine.v",
+     "delta_old7 <= delta_ahead6 ? delta_new7 : index_delta[lane6];",
+     "delta_old7 <= index_delta[lane6];",
+     ["switch_bip7"]),
+    ("adopt-first", "rtl/core/ring_engine.v",
+     "(lead3 != 0 || cand_sum < 8'd66)", "(lead3 != 0 || cand_sum == 8'd0)",
+     ["relock60k_split"]),
 ]
 
 def core_sources(source_root, test):

@@ -122,7 +122,7 @@ names another run. Place-and-route figures name their run record.
 | Item | State |
 |---|---|
 | LUT estimate of about 46,000 | 53,809 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
-| Record stalls beyond the interface bound, fill split at a relock | Listed misses verif-deadline and verif-relock-split (K-11, K-25) |
+| Record stalls beyond the interface bound | Listed miss verif-deadline (K-11) |
 | Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it; with a model that inverts such reads 14 of 15 tb-smoke scenarios pass and tb_step_large returns one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
 | Generator image on four seeds, release from a clean checkout in one `make full` | Generator seeds 1 and 2 only; the release run was made in parts (Known Issues, section 1.4) |
 
