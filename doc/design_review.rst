@@ -228,8 +228,8 @@ The move to one ring memory per direction, indexed by input lane and switched
 on the read side (Specification, sections 3.3, 3.4, 6, 7 and 8.3), was reviewed
 in the same way from the requirements and the specification alone. The
 findings are listed below. The specification takes the fixes of R-23, R-24,
-R-28 and R-31, and of R-32 the block RAM tally. The other fixes are proposed
-and listed in the Known Issues. A covering test marked as proposed is not
+R-26, R-28 and R-31, and of R-32 the block RAM tally. The other fixes are
+proposed and listed in the Known Issues. A covering test marked as proposed is not
 written yet.
 
 .. list-table::

@@ -400,7 +400,7 @@ The parts below are specified but not built.
      - Status
    * - K-39
      - Proposed fixes of the design reviews
-     - R-25 to R-27, R-29, R-30 (shared ring) and R-35, R-38 to R-42, R-45
+     - R-25, R-27, R-29, R-30 (shared ring) and R-35, R-38 to R-42, R-45
        (capture, statistics, scheduler, documents) are proposed and not in
        the specification.
 

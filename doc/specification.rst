@@ -445,11 +445,11 @@ word whose last input position 66m + 65 - L - D - O_j is at least
 block. Bits of a word that map to entries at or beyond e_c under the old phase,
 or before e_c under the new one, are fill. The adopted entry bounds reads in
 the same way as e_first and lapses after 1,024 entries. A logged change lies
-at e_first or follows at least 63 unlocked records (section 4.1), so no word
-holds valid bits of both phases. Bits that were delayed before a relock
-therefore leave with the delay they had, every bit of the first new block
-leaves at LAT0 + D + O_j after it arrived, and only the bits between the last
-old block and the first new block become fill.
+at e_first or follows at least 63 entries written with valid = 0 (section
+4.1), so no word holds valid bits of both phases. Bits that were delayed
+before a relock therefore leave with the delay they had, every bit of the
+first new block leaves LAT0 + D + O_j after it arrived, and only the bits
+between the last old block and the first new block become fill.
 
 At a switch (section 6.2) the word that holds N is built from a read under p,
 O_j and p's phase for the bits before N, and a read under q, O' for the bits

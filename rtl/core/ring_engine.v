@@ -59,7 +59,7 @@ module ring_engine #(
     localparam EW = 12;
 
     // one loop index per always block
-    integer ni, nj, nw, nx, na, nd, nh, nf, nb, nq, nc, nl, nr, ng;
+    integer ni, nj, nw, nx, na, nd, nh, nf, nb, nq, nc, nl, nr, ng, np;
 
     // ------------------------------------------------------------------------
     // Writer
@@ -111,8 +111,19 @@ module ring_engine #(
     wire [4:0]    bus_count = log_count[5*bus_lane +: 5];
     wire          log_full  = lane_full[bus_lane];
 
+    // Each lane's held phase is compared on its own, so that only one bit
+    // passes the lane multiplexer. A locked record that the full log does not
+    // stop rewrites the held phase, with its own value when nothing changed,
+    // which keeps the compare off the held phase's enable.
+    reg  [7:0]    lane_differs;
+
+    always @*
+        for (np = 0; np < 8; np = np + 1)
+            lane_differs[np] = bus_phase != held_phase[np];
+
     wire [6:0]    bus_held      = held_phase[bus_lane];
-    wire          phase_differs = bus_valid && bus_locked && bus_phase != bus_held;
+    wire          phase_taken   = bus_valid && bus_locked && !log_full;
+    wire          phase_differs = bus_valid && bus_locked && lane_differs[bus_lane];
     wire          phase_logged  = phase_differs && !log_full;
     wire          record_valid  = bus_locked && !(phase_differs && log_full);
     wire [EW-1:0] bus_entry     = bus_slot[EW-1:0];
@@ -125,7 +136,7 @@ module ring_engine #(
     wire          held_lapsed   = !held_rel[EW-1] && held_rel[EW-2:10] != 0;
 
     // the record's lane as it stands after the record
-    wire [6:0]    after_phase    = phase_logged ? bus_phase : bus_held;
+    wire [6:0]    after_phase    = phase_taken ? bus_phase : bus_held;
     wire [4:0]    after_count    = bus_count + {4'd0, phase_logged};
     wire [EW-1:0] after_entry    = phase_logged ? bus_entry : held_entry[bus_lane];
     wire          after_entry_on = phase_logged || held_entry_on[bus_lane];
@@ -187,8 +198,9 @@ module ring_engine #(
                 if (log_write && log_write_lane == nx[2:0])
                     log_count[5*nx +: 5] <= log_count[5*nx +: 5] + 5'd1;
             if (bus_valid) begin
+                if (phase_taken)
+                    held_phase[bus_lane] <= bus_phase;
                 if (phase_logged) begin
-                    held_phase[bus_lane]    <= bus_phase;
                     held_entry[bus_lane]    <= bus_entry;
                     held_entry_on[bus_lane] <= 1'b1;
                 end else if (held_lapsed) begin

@@ -90,6 +90,8 @@ MUTANTS = [
      "        for source, offset in ((p, old),):"),
     ("silent_drop", "model/control.py", "            run.xbar.logs[\"refused\"].add(done[0], done[1])", "            pass"),
     ("no_hazards", "model/output.py", "        if crossed and n_low <= position < n_high:", "        if False:"),
+    ("adoption_first", "model/output.py", '            return (change - (n - t0) % 66, change, "F", phi)',
+     '            return (change, change + 66, "U", None)'),
     ("every_change_crossed", "model/output.py", "        crossed = [start for start in starts if low < start <= high]",
      "        crossed = list(starts)"),
     ("record_window_old", "model/constants.py", "RECORD_EARLY        = 132\nRECORD_LATE         = 360",
