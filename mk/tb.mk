@@ -31,7 +31,15 @@ TB_SMOKE := \
     tb_reset_tx_host \
     tb_clock_stop \
     tb_capture_window \
-    tb_sched_step
+    tb_sched_step \
+    tb_switch_bip \
+    tb_relock_fill \
+    tb_relock_fill_step \
+    tb_relock_fill_dmax \
+    tb_tx_restart \
+    tb_xbar_pending_switch \
+    tb_xbar_pending_same \
+    tb_sched_clash
 
 TB_SMOKE_FALLBACK := \
     tb_fallback_smoke
@@ -50,15 +58,6 @@ TB_LONG := \
     tb_sched_map \
     tb_stats_counters
 
-# Open defects of the present RTL: transmit restart in the other CLKDIVF
-# phase, a pending map seen as a give-up, scheduled writes dropped by a host
-# write of the cycle before. They run in CI as one listed miss until the RTL
-# is mended, and then move into the smoke set.
-TB_OPEN := \
-    tb_tx_restart \
-    tb_xbar_pending_switch \
-    tb_xbar_pending_same \
-    tb_sched_clash
 
 # ----------------------------------------------------------------------------
 # Simulators
@@ -85,14 +84,6 @@ $(TB_OUT)/fallback/harness: $(TB_FALLBACK_RTL) $(wildcard rtl/common/*.vh) $(TB_
 	    -o harness > $(TB_OUT)/fallback.log 2>&1 \
 	    || (tail -40 $(TB_OUT)/fallback.log; exit 1)
 
-# tb-open runs in its own make process beside tb-smoke, so it builds its own copy
-$(TB_OUT)/open/harness: $(TB_RTL) $(wildcard rtl/common/*.vh) $(TB_HARNESS)
-	@mkdir -p $(TB_OUT)/open
-	rm -rf $(TB_OUT)/open/obj
-	$(TB_VERILATOR) --top-module passthrough_top -Irtl/common -Mdir $(TB_OUT)/open/obj \
-	    tests/tb/probe.vlt $(TB_RTL) tests/tb/harness.cpp -o harness > $(TB_OUT)/open.log 2>&1 \
-	    || (tail -40 $(TB_OUT)/open.log; exit 1)
-	cp $(TB_OUT)/open/obj/harness $@
 
 # ideal-wire stand-ins that prove the comparison
 TB_STANDIN_good :=
@@ -113,7 +104,7 @@ $(TB_OUT)/standin_%/harness: tests/tb/standin/passthrough_top.sv $(TB_HARNESS) m
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: tb-smoke tb-full tb-selftest tb-build tb-open
+.PHONY: tb-smoke tb-full tb-selftest tb-build
 
 tb-build: $(TB_OUT)/rtl/harness $(TB_OUT)/fallback/harness
 
@@ -135,9 +126,6 @@ tb-full: $(TB_OUT)/rtl/harness $(TB_OUT)/fallback/harness $(TB_PYTHON)
 	    $(TB_SMOKE_FALLBACK) || status=1; \
 	exit $$status
 
-tb-open: $(TB_OUT)/open/harness $(TB_PYTHON)
-	$(PYTHON) tests/tb/run_set.py --sim $(TB_OUT)/open/harness --out $(TB_OUT)/open/runs --jobs $(TB_JOBS) \
-	    $(TB_OPEN)
 
 # The good stand-in must pass, and each planted fault must be reported by the
 # check aimed at it.
@@ -155,5 +143,5 @@ tb-selftest: $(TB_OUT)/standin_good/harness $(TB_FAULTS:%=$(TB_OUT)/standin_%/ha
 	$(foreach fault,$(TB_FAULTS),$(PYTHON) tests/tb/run_set.py --sim $(TB_OUT)/standin_$(fault)/harness \
 	    --out $(TB_OUT)/selftest/$(fault) "tb_selftest:$(TB_FAULT_$(fault))" &&) true
 
-CHECKS += tb-selftest tb-smoke tb-open
+CHECKS += tb-selftest tb-smoke
 FULL   += tb-full

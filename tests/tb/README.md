@@ -210,11 +210,10 @@ The targets below are defined in `mk/tb.mk`.
 | Target        | Content                                                               |
 |---------------|-----------------------------------------------------------------------|
 | `tb-selftest` | the ideal-wire stand-in passes, and each planted fault is reported by the check aimed at it: one flipped bit, one bit time of extra latency, output data 200 ps after its clock edge, RD# together with OE#, the data bus driven while OE# is still asserted, no output while the input clock is stopped; `check_selftest.py` plants a wrong BIP, a wrong lane number and a non-idle block into a fallback stream compares the block scrambler with a bit-serial one, and runs the relock check on a clean relock, a partly filled first block and a bit flipped nine blocks later |
-| `tb-smoke`    | short-frame set: D = 0, D = 65,535, small and large steps, ramps, map, BIP errors, marker damage, lane outage, core, RX, TX and host resets, clock stop, a capture window around a lock loss, a scheduled step; the fallback smoke scenario; the shell register reads at reset in both images (`scripts/check_shell_map.py registers` with `tb_shell_map`) |
+| `tb-smoke`    | short-frame set: D = 0, D = 65,535, small and large steps, ramps, map, BIP errors, marker damage, lane outage, core, RX, TX and host resets, clock stop, a capture window around a lock loss, a scheduled step, a lone second read of output lane 7 at a switch, relocks at new block phases at D = 0, 1,234 and 60,000, and the scenarios of section 10; the fallback smoke scenario; the shell register reads at reset in both images (`scripts/check_shell_map.py registers` with `tb_shell_map`) |
 | `tb-full`     | the smoke set plus steps at many word positions, map window bounds, BIP errors with maps and steps, outage over two ring laps, clock stop with a dead lane, repeated clock stops, 1,024-block frames, three intervals of full 16,384-block frames (about 2.5 min), capture readout and re-arm, a scheduled map and the statistics counters |
-| `tb-open`     | scenarios of open RTL defects, listed as one known miss until the RTL is mended (section 10) |
 
-The self-test, the smoke set and `tb-open` are part of `make test`, the full set of `make full`. The
+The self-test and the smoke set are part of `make test`, the full set of `make full`. The
 scenarios of `verif-tb` in `mk/verif.mk` (relock at D = 60,000, a MARKER_PERIOD change, steps
 across relocks, steps of all eight lanes in one word, ramps on all lanes, repeated maps, a core
 reset in mid-traffic) also run in `make test`.
@@ -243,17 +242,17 @@ with its reset value, reads IMAGE_TYPE, LATENCY and BUILD_ID again at the end, a
 core space with 15,360 reads and 337 writes that must all answer status 2. It simulates
 3.7 ms and takes about 75 s.
 
-## 10 Scenarios of Open Defects
+## 10 Restart, Pending Map and Scheduled-Write Scenarios
 
-The scenarios below fail on the present RTL and pass once it follows the Specification. The run
-times are those of one scenario alone, harness and model together.
+The scenarios below each aim at one rule at a timing that the other scenarios do not reach. The
+run times are those of one scenario alone, harness and model together.
 
 | Scenario                 | Rule                                      | Run time |
 |--------------------------|-------------------------------------------|----------|
 | `tb_tx_restart`          | Specification, sections 3.2 and 10.2       | 18 s     |
 | `tb_xbar_pending_switch` | Specification, sections 6.1 and 6.2        | 8 s      |
 | `tb_xbar_pending_same`   | Specification, sections 6.1 and 6.2        | 9 s      |
-| `tb_sched_clash`         | Specification, section 13.3.3              | 29 s     |
+| `tb_sched_clash`         | Specification, section 13.3.3              | 41 s     |
 
 `tb_tx_restart` resets both transmit domains 100 times in one write, 7,002 bits apart, so that
 each restart moves 90 bits (22.5 tx_sclk cycles) against the 256-bit period of the time-base
