@@ -502,3 +502,53 @@ the crossing check passed on seed 1 and on the generator image. The records
 of these seeds were not copied into runs/ beyond the generator record
 (generator_seed1.md) before the close. The multiboot flash of these
 bitstreams was not built.
+
+## 24 Commit 782470d, unlocked builds for the new shell lock
+
+The transmit time base of commit 782470d waits until its seen, sum and load
+stages were all formed with the final CLKDIVF phase, so the shell netlist
+changed and the placement lock no longer matched it. The export was placed and
+routed without either lock (make full-pnr SHELL_LOCK=) on seeds 1 to 3:
+
+| Seed | core_clk | rxa/rxb_sclk | txa/txb_sclk | usb_clk | Time | Result |
+|---|---|---|---|---|---|---|
+| 1 | 104.54 | 152.91/128.72 | 173.34/156.52 | 137.67 | 39 min | pass |
+| 2 | - | - | - | - | - | stopped in routing |
+| 3 | 114.88 | 140.85/126.74 | 166.89/156.35 | 129.70 | 27 min | pass |
+
+Seed 1 has the larger shell margins on every shell clock, so the placement
+lock (30,705 shell and 1,034 attached cells) and the route lock of the two
+reference switch nets were written from it (commit 4bf55c5). The route lock
+comes from the same build, whose switch LUTs sit on the lock's sites, and its
+time-base check passed in both directions (LUT to CLKI 0.613 ns, residual
+0.04 to 0.21 ns). The worst rxb_sclk path is in lane 3's block-end compare of
+the receiver, inside the shell. Seed 2 was stopped at 1,900 s of routing with
+about 500 overused wires, after seed 1 had been chosen. Peak memory of one run
+was 2.1 GB.
+
+## 25 Tests of the mended defects before and after
+
+Each scenario below was run on the RTL before its mend and on the mended RTL
+(the earlier RTL is commit 003b7d6 unless named):
+
+| Scenario | Before | After |
+|---|---|---|
+| tb_tx_restart | 2,087 (AB) and 2,105 (BA) wrong bits, lanes back at 794 and 858 | pass, 792 after every restart |
+| tb_switch_bip | 18 (AB) and 13 (BA) wrong bits on lane 7, BIP3 0x4E for 0xE3 | pass |
+| tb_relock_fill, _step, _dmax | every relock, 1 to 33 bits of the first new block sent as fill | pass |
+| tb_xbar_pending_switch | XBAR_CTRL 0x125, OUT_FLAGS of lane 2 bit 2 set | pass |
+| tb_xbar_pending_same | XBAR_CTRL 0x124 | pass |
+| tb_sched_clash | 240 drops in 1,040 host writes (commit 7426034) | 78 drops, bound 117 |
+
+tb_sched_clash first sent each host write as soon as the previous one was
+answered. On the mended RTL it then counted 120 drops in 1,024 writes, above
+its bound of 119. A probe of core_regs showed that every drop met the rule of
+the Specification, section 13.3.3: the host write was applied in the cycle in
+which the scheduled write arrived. 402 of the host requests reached the core
+21 cycles after the previous write was applied, so a write held behind a
+scheduled write (applied 4 cycles after its arrival) was followed by one
+applied 26 cycles after it, which is the second arrival whenever two record
+spacings add up to 26. Such writes dropped at 25 %, the others at 5.9 %. With
+the writes sent 300 to 432 ns after the previous one was taken, the apply
+cycle no longer depends on the scheduler: four seeds gave 1 drop in 12.75,
+against 1 in 13.2 expected, and the scenario was changed to that form.
