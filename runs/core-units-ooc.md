@@ -49,3 +49,24 @@ were registered a cycle ahead. core_regs reached 102.9 to 106.0 MHz at commit
 7149b7b and 118.4 to 123.1 MHz after its decode moved a cycle ahead, limited
 by the counter RAM output through the scan adder back into the RAM. The
 crossbar control had no run of its own, and its full-image path was 12.5 ns.
+
+## 3 Units changed by the mends of commit 5c5187d
+
+The ring engine (index move forwarded to a second read right behind its first
+read, adoption at the word's last input position, per-lane phase compare in
+the writer), core_regs (scheduled writes ahead of a host write not yet
+applied) and xbar_ctrl (give-up detector on the source taken at the arm) were
+placed and routed alone again from the build of commit 5c5187d with the same
+targets and settings, three seeds side by side.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | FF | Result |
+|------|--------|--------|--------|--------------|----|--------|
+| ring_engine (one direction) | 146.52 | 140.77 | 135.10 | 9,797 | 7,781 | met |
+| core_regs | 153.80 | 152.81 | 150.11 | 2,225 | 2,970 | met |
+| xbar_ctrl | 166.11 | 167.50 | 158.93 | 1,020 | 443 | met, area limit of the target missed (906 positions against 700) |
+
+Seed 3 of the ring engine clears 133 MHz by 2.1 MHz. Its limiting paths are
+the reader's P3 to P4 step, the lane control's gap_ahead and P6 to
+second_region. With the two mends alone and the writer unchanged, seed 1 had
+reached 131.30 MHz, limited by the held-phase compare into its enable, which
+the per-lane compare removes.
