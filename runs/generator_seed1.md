@@ -1,18 +1,12 @@
 # Run record: generator_top, seed 1
 
-This record comes from the generator image's place and route with the shell
-and route locks (`make BUILD/images/pnr/generator_top/image.bit SEED=1`) on a
-clean export of commit 0e941d7 (build ID 0e941d72), whose RTL is that of the
-landed design. The record was written by scripts/run_record.py from the run's
-outputs, and the time-base check, the route check and the crossing check
-passed on them. No core_clk endpoint is below 0.5 ns of slack (worst
-1.14 ns). The records of commit 2430c47 (seeds 1 and 2) are in
-generator_2430c47.md and the Run Log, section 21.
-
+This record comes from `make images-pnr-generator_top SEED=1` on a clean
+export of commit 5c5187d (build ID 5c5187d8), placed with the shell and route
+locks, one of four seeds of the release run (Run Log, section 26).
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1396788 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1400975 bytes).
 
 ## Tools and options
 
@@ -23,7 +17,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 1 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 3321 s |
+| place and route time | 2410 s |
 
 ## Timing
 
@@ -31,12 +25,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 112.88 | met |
-| `usb_clk` | 60.00 | 126.61 | met |
-| `shell.rxa_sclk` | 125.00 | 148.02 | met |
-| `shell.rxb_sclk` | 125.00 | 148.21 | met |
-| `shell.txa_sclk` | 125.00 | 126.77 | met |
-| `shell.txb_sclk` | 125.00 | 164.83 | met |
+| `core_clk` | 100.00 | 109.34 | met |
+| `usb_clk` | 60.00 | 137.67 | met |
+| `shell.rxa_sclk` | 125.00 | 147.93 | met |
+| `shell.rxb_sclk` | 125.00 | 130.96 | met |
+| `shell.txa_sclk` | 125.00 | 167.76 | met |
+| `shell.txb_sclk` | 125.00 | 158.93 | met |
 
 ## Hold
 
@@ -48,17 +42,26 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 
 | Direction | Edge | Route | Setup | Hold |
 |---|---|---|---|---|
-| ab | fall | 1.207 | 1.84 | 4.99 |
-| ab | rise | 1.249 | 1.80 | 5.03 |
-| ba | fall | 1.030 | 2.02 | 4.81 |
-| ba | rise | 0.986 | 2.06 | 4.77 |
+| ab | fall | 0.826 | 2.22 | 4.61 |
+| ab | rise | 0.768 | 2.28 | 4.55 |
+| ba | fall | 1.217 | 1.83 | 5.00 |
+| ba | rise | 0.768 | 2.28 | 4.55 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
 
 | Direction | Advance | LUT to CLKI | Residual | Phase sample |
 |---|---|---|---|---|
-| ab | 0.75 | 0.613 | 0.04 to 0.21 | 1.23 |
+| ab | 0.75 | 0.613 | 0.04 to 0.21 | 1.46 |
 | ba | 0.75 | 0.613 | 0.04 to 0.21 | 1.47 |
+
+## Clock-domain crossings and core_clk paths
+
+Result of the crossing check against the Clock and Reset Plan, section 6.2, and of the list of core_clk endpoints from the routed SDF.
+
+| Check | Result | Output |
+|---|---|---|
+| Clock-domain crossings | PASS | runs/generator_seed1_crossings.txt |
+| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 0.854 ns, so 109.34 MHz | runs/generator_seed1_core_paths.txt |
 
 ## Utilisation
 
@@ -67,52 +70,52 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Unit | Count | LUT4 estimate | LUT4 | EBR estimate | EBR | Modules |
 |---|---|---|---|---|---|---|
 | Lane receiver, block lock, gearbox | 16 | 7200 | 7868 | 0 | 0 | `cdc_async_fifo` x2 `lane_rx` x16 `rx_direction` x2 |
-| Skew ring, bit shifter, ramp | 16 | 12800 | 15164 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
+| Skew ring, bit shifter, ramp | 16 | 12800 | 15262 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
 | Marker lock, rewrite, BIP | 16 | 9600 | 9806 | 16 | 0 | `marker_engine_out` x2 `marker_in` x4 |
-| Lane crossbar | 2 | 2400 | 5026 | 0 | 0 | `core_direction` x2 `ring_switch` x16 `xbar_ctrl` x2 |
-| Lane transmitter, gearbox | 16 | 5600 | 7002 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
+| Lane crossbar | 2 | 2400 | 5034 | 0 | 0 | `core_direction` x2 `ring_switch` x16 `xbar_ctrl` x2 |
+| Lane transmitter, gearbox | 16 | 5600 | 6996 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 0 | 32 | 0 | none in this image |
 | Statistics and impairment scheduler | 1 | 4000 | 0 | 8 | 0 | none in this image |
-| Host bridge and registers | 1 | 1800 | 3145 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3163 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 3000 | - | 0 | `gen_skew` x2 `gen_source` x2 |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 52 | - | 0 | `core_generator` `generator_top` `reset_copy` x5 `shell` |
-| total |  | 46000 | 51828 | 124 | 76 |  |
+| total |  | 46000 | 51946 | 124 | 76 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 35219 | 33393 | 73 |
-| shell | 16609 | 13688 | 3 |
-| total | 51828 | 47081 | 76 |
+| core | 35343 | 33447 | 73 |
+| shell | 16603 | 13694 | 3 |
+| total | 51946 | 47141 | 76 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `generator_top` | 1 | 51828 | 76 | 51828 | 76 |
-| `core_generator` | 1 | 35219 | 73 | 35219 | 73 |
-| `core_direction` | 2 | 14665 | 36 | 29330 | 72 |
-| `ring_engine` | 2 | 9094 | 36 | 18188 | 72 |
-| `shell` | 1 | 16609 | 3 | 16609 | 3 |
+| `generator_top` | 1 | 51946 | 76 | 51946 | 76 |
+| `core_generator` | 1 | 35343 | 73 | 35343 | 73 |
+| `core_direction` | 2 | 14718 | 36 | 29436 | 72 |
+| `ring_engine` | 2 | 9143 | 36 | 18286 | 72 |
+| `shell` | 1 | 16603 | 3 | 16603 | 3 |
 | `marker_engine_out` | 2 | 4237 | 0 | 8474 | 0 |
 | `rx_direction` | 2 | 3934 | 0 | 7868 | 0 |
 | `lane_rx` | 16 | 456 | 0 | 7296 | 0 |
-| `tx_direction` | 2 | 3373 | 0 | 6746 | 0 |
+| `tx_direction` | 2 | 3370 | 0 | 6740 | 0 |
 | `lane_tx` | 16 | 351 | 0 | 5616 | 0 |
 | `ring_switch` | 16 | 189 | 0 | 3024 | 0 |
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
-| `core_regs` | 1 | 2178 | 1 | 2178 | 1 |
+| `core_regs` | 1 | 2196 | 1 | 2196 | 1 |
 | `gen_skew` | 2 | 1040 | 0 | 2080 | 0 |
-| `xbar_ctrl` | 2 | 972 | 0 | 1944 | 0 |
+| `xbar_ctrl` | 2 | 976 | 0 | 1952 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
 | `ring_control` | 16 | 89 | 0 | 1424 | 0 |
 | `marker_in` | 4 | 333 | 0 | 1332 | 0 |
 | `gen_source` | 2 | 460 | 0 | 920 | 0 |
 | `supervisor` | 1 | 763 | 0 | 763 | 0 |
-| `tx_timebase` | 2 | 341 | 0 | 682 | 0 |
+| `tx_timebase` | 2 | 338 | 0 | 676 | 0 |
 | `host_bridge` | 1 | 561 | 3 | 561 | 3 |
 | `idle_gen` | 2 | 205 | 0 | 410 | 0 |
 | `shell_regs` | 1 | 406 | 0 | 406 | 0 |
@@ -138,9 +141,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 54526 | 83640 |
+| TRELLIS_COMB | 54644 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47081 | 83640 |
+| TRELLIS_FF | 47141 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 836 | 10455 |
 

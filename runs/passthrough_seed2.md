@@ -1,15 +1,15 @@
 # Run record: passthrough_top, seed 2
 
-This record comes from `make full-pnr-seeds` (seeds 1 to 4, four at a time) on a
-clean export of commit 62fb848, whose RTL is that of commit e6d7153. It is one of
-the four seeds of the release run (Run Log, section 20). Seed 1 of the same run
-gave the record of e6d7153 seed 1 again to the picosecond (passthrough_e6d7153.md). The
-image was synthesized from an export without git, so its build ID reads
-00000000.
+This record comes from `make full-pnr SEED=2` on a clean export of commit
+5c5187d (build ID 5c5187d8), placed with the shell and route locks written from
+the unlocked build of commit 782470d (Run Log, section 24). It holds the mends
+of the transmit time base, the ring engine, the crossbar control and the core
+registers, and the four seeds are the release run of that logic (Run Log,
+section 26).
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins and the bitstream was packed (1518779 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1522734 bytes).
 
 ## Tools and options
 
@@ -20,7 +20,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 2 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 1841 s |
+| place and route time | 1389 s |
 
 ## Timing
 
@@ -28,12 +28,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 114.09 | met |
-| `usb_clk` | 60.00 | 126.42 | met |
-| `shell.rxa_sclk` | 125.00 | 143.49 | met |
-| `shell.rxb_sclk` | 125.00 | 149.84 | met |
-| `shell.txa_sclk` | 125.00 | 126.60 | met |
-| `shell.txb_sclk` | 125.00 | 164.85 | met |
+| `core_clk` | 100.00 | 104.03 | met |
+| `usb_clk` | 60.00 | 137.67 | met |
+| `shell.rxa_sclk` | 125.00 | 151.42 | met |
+| `shell.rxb_sclk` | 125.00 | 129.67 | met |
+| `shell.txa_sclk` | 125.00 | 169.29 | met |
+| `shell.txb_sclk` | 125.00 | 152.65 | met |
 
 ## Hold
 
@@ -45,10 +45,10 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 
 | Direction | Edge | Route | Setup | Hold |
 |---|---|---|---|---|
-| ab | fall | 1.207 | 1.84 | 4.99 |
-| ab | rise | 1.250 | 1.80 | 5.03 |
-| ba | fall | 1.233 | 1.81 | 5.02 |
-| ba | rise | 0.995 | 2.05 | 4.78 |
+| ab | fall | 0.934 | 2.11 | 4.72 |
+| ab | rise | 0.768 | 2.28 | 4.55 |
+| ba | fall | 1.217 | 1.83 | 5.00 |
+| ba | rise | 0.838 | 2.21 | 4.62 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
 
@@ -57,6 +57,15 @@ PLL advance, switch LUT to CLKI route, reference residual and phase sample dista
 | ab | 0.75 | 0.613 | 0.04 to 0.21 | 1.46 |
 | ba | 0.75 | 0.613 | 0.04 to 0.21 | 1.47 |
 
+## Clock-domain crossings and core_clk paths
+
+Result of the crossing check against the Clock and Reset Plan, section 6.2, and of the list of core_clk endpoints from the routed SDF.
+
+| Check | Result | Output |
+|---|---|---|
+| Clock-domain crossings | PASS | runs/passthrough_seed2_crossings.txt |
+| core_clk endpoints | 1 endpoints below slack 0.500 ns, worst slack 0.387 ns, so 104.03 MHz | runs/passthrough_seed2_core_paths.txt |
+
 ## Utilisation
 
 Synthesis figures of each customer unit beside the customer's estimate (LUT4 positions, EBR). The estimates are not limits. Each module's own cells count to the unit that flow/unit_budget.csv gives it.
@@ -64,52 +73,52 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Unit | Count | LUT4 estimate | LUT4 | EBR estimate | EBR | Modules |
 |---|---|---|---|---|---|---|
 | Lane receiver, block lock, gearbox | 16 | 7200 | 7868 | 0 | 0 | `cdc_async_fifo` x2 `lane_rx` x16 `rx_direction` x2 |
-| Skew ring, bit shifter, ramp | 16 | 12800 | 15118 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
+| Skew ring, bit shifter, ramp | 16 | 12800 | 15254 | 64 | 72 | `ring_control` x16 `ring_div66` x2 `ring_engine` x2 `ring_mem` x2 `ring_shifter` x2 |
 | Marker lock, rewrite, BIP | 16 | 9600 | 9140 | 16 | 0 | `marker_engine_out` x2 `marker_in` x2 |
-| Lane crossbar | 2 | 2400 | 5026 | 0 | 0 | `core_direction` x2 `ring_switch` x16 `xbar_ctrl` x2 |
-| Lane transmitter, gearbox | 16 | 5600 | 7002 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
+| Lane crossbar | 2 | 2400 | 5034 | 0 | 0 | `core_direction` x2 `ring_switch` x16 `xbar_ctrl` x2 |
+| Lane transmitter, gearbox | 16 | 5600 | 6996 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 2286 | 32 | 32 | `capture_unit` x2 |
 | Statistics and impairment scheduler | 1 | 4000 | 3409 | 8 | 5 | `stats_counters` `stats_engine` x2 `stats_sched` |
-| Host bridge and registers | 1 | 1800 | 3147 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3163 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 0 | - | 0 | none in this image |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 50 | - | 0 | `core_passthrough` `passthrough_top` `reset_copy` x10 `shell` |
-| total |  | 46000 | 53811 | 124 | 113 |  |
+| total |  | 46000 | 53965 | 124 | 113 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 37202 | 34097 | 110 |
-| shell | 16609 | 13688 | 3 |
-| total | 53811 | 47785 | 113 |
+| core | 37362 | 34153 | 110 |
+| shell | 16603 | 13694 | 3 |
+| total | 53965 | 47847 | 113 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `passthrough_top` | 1 | 53811 | 113 | 53811 | 113 |
-| `core_passthrough` | 1 | 37202 | 110 | 37202 | 110 |
-| `core_direction` | 2 | 14642 | 36 | 29284 | 72 |
-| `ring_engine` | 2 | 9071 | 36 | 18142 | 72 |
-| `shell` | 1 | 16609 | 3 | 16609 | 3 |
+| `passthrough_top` | 1 | 53965 | 113 | 53965 | 113 |
+| `core_passthrough` | 1 | 37362 | 110 | 37362 | 110 |
+| `core_direction` | 2 | 14714 | 36 | 29428 | 72 |
+| `ring_engine` | 2 | 9139 | 36 | 18278 | 72 |
+| `shell` | 1 | 16603 | 3 | 16603 | 3 |
 | `marker_engine_out` | 2 | 4237 | 0 | 8474 | 0 |
 | `rx_direction` | 2 | 3934 | 0 | 7868 | 0 |
 | `lane_rx` | 16 | 456 | 0 | 7296 | 0 |
-| `tx_direction` | 2 | 3373 | 0 | 6746 | 0 |
+| `tx_direction` | 2 | 3370 | 0 | 6740 | 0 |
 | `lane_tx` | 16 | 351 | 0 | 5616 | 0 |
 | `stats_sched` | 1 | 3409 | 5 | 3409 | 5 |
 | `ring_switch` | 16 | 189 | 0 | 3024 | 0 |
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
 | `stats_counters` | 1 | 2381 | 2 | 2381 | 2 |
 | `capture_unit` | 2 | 1143 | 16 | 2286 | 32 |
-| `core_regs` | 1 | 2180 | 1 | 2180 | 1 |
-| `xbar_ctrl` | 2 | 972 | 0 | 1944 | 0 |
+| `core_regs` | 1 | 2196 | 1 | 2196 | 1 |
+| `xbar_ctrl` | 2 | 976 | 0 | 1952 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
 | `ring_control` | 16 | 89 | 0 | 1424 | 0 |
 | `supervisor` | 1 | 763 | 0 | 763 | 0 |
-| `tx_timebase` | 2 | 341 | 0 | 682 | 0 |
+| `tx_timebase` | 2 | 338 | 0 | 676 | 0 |
 | `marker_in` | 2 | 333 | 0 | 666 | 0 |
 | `host_bridge` | 1 | 561 | 3 | 561 | 3 |
 | `idle_gen` | 2 | 205 | 0 | 410 | 0 |
@@ -137,9 +146,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 56909 | 83640 |
+| TRELLIS_COMB | 57063 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47785 | 83640 |
+| TRELLIS_FF | 47847 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 884 | 10455 |
 

@@ -552,3 +552,43 @@ spacings add up to 26. Such writes dropped at 25 %, the others at 5.9 %. With
 the writes sent 300 to 432 ns after the previous one was taken, the apply
 cycle no longer depends on the scheduler: four seeds gave 1 drop in 12.75,
 against 1 in 13.2 expected, and the scenario was changed to that form.
+
+## 26 Release run of commit 5c5187d
+
+The export of commit 5c5187d (build ID 5c5187d8) holds the four RTL mends and
+the shell and route locks of section 24. It was placed and routed with both
+locks on passthrough seeds 1 to 4 (make full-pnr), the generator image on
+seeds 1 to 4 and the fallback image on seed 1, nine runs side by side. The
+generator image keeps its routed files in one folder whatever the seed, so
+seeds 2 to 4 ran in their own exports of the same commit.
+
+| Image, seed | core_clk | rxa/rxb_sclk | txa/txb_sclk | usb_clk | Time | Result |
+|---|---|---|---|---|---|---|
+| passthrough 1 | 102.34 | 152.91/130.77 | 167.42/158.15 | 137.67 | 1,276 s | pass |
+| passthrough 2 | 104.03 | 151.42/129.67 | 169.29/152.65 | 137.67 | 1,389 s | pass |
+| passthrough 3 | 107.84 | 149.50/128.97 | 173.64/157.80 | 137.67 | 3,141 s | pass |
+| passthrough 4 | 119.02 | 149.41/127.29 | 171.35/155.57 | 137.67 | 1,168 s | pass |
+| generator 1 | 109.34 | 147.93/130.96 | 167.76/158.93 | 137.67 | 2,410 s | pass |
+| generator 2 | 113.73 | 153.05/127.28 | 168.10/158.50 | 137.67 | 1,310 s | pass |
+| generator 3 | 112.75 | 146.39/133.17 | 173.94/158.38 | 137.67 | 1,278 s | pass |
+| generator 4 | 116.16 | 148.57/128.65 | 167.39/157.80 | 137.67 | 1,647 s | pass |
+| fallback 1 | 121.11 | 146.61/129.15 | 171.91/156.32 | 137.67 | 177 s | pass |
+
+Every run met every clock, passed the time-base check in both directions
+(reference residual 0.04 to 0.21 ns) and the crossing check, and packed its
+bitstream. The transmit clocks, whose time-base load path had the least
+margin under the earlier lock (txa_sclk 124.55 MHz, section 23), now reach
+152.65 MHz or more. The least margin is now rxb_sclk, 127.28 MHz, in lane 3's
+block-end compare of the receiver, a shell path on locked sites. Seed 1, the
+run of record, has one core_clk endpoint below 0.5 ns of slack (0.229 ns).
+The passthrough image synthesizes to 53,965 LUT4 positions, 47,847
+flip-flops and 113 EBR and packs to 57,063 TRELLIS_COMB (68 %).
+
+`make flash SEED=1` built the multiboot flash from the bitstreams of
+passthrough seed 1, fallback seed 1 and generator seed 1 after their checks
+ran again, and its layout check passed on three images. shell_compare put all
+31,739 shell and carry feed cells on the same BEL in passthrough seed 1, the
+fallback image and each of the four generator seeds, and check_shell_routes
+found the locked reference switch routes in passthrough seed 1, generator
+seed 1 and the fallback image. nextpnr 0.11.1 cannot report a hold violation in
+these images (Known Issues, K-14), so hold was not checked by the tool.
