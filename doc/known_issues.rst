@@ -25,17 +25,17 @@ The targets below are not met.
      - About 46,000 LUT and 124 EBR for the passthrough image (the
        customer's estimate)
      - Not met for the LUT figure. The passthrough image with both capture
-       units and the statistics unit synthesizes to 53,811 LUT4
-       positions and 113 EBR and packs to 56,909 TRELLIS_COMB
-       (68 %), so the 70 % limit (58,500) that the die crossing at 100 MHz
-       needs is met (runs/passthrough_seed1.md, commit e6d7153). The units
-       furthest above their estimates are the crossbar (5,026 positions against 2,400, with the
-       eight switch watchers per direction not yet shared), the skew rings
-       (15,118 against 12,800, with a 760-position shifter per direction),
-       the host bridge and registers (3,147 against 1,800) and the transmit
-       side of the shell (7,002 against 5,600). The marker engines (9,140
-       against 9,600) and the statistics unit (3,409 against 4,000) are
-       within theirs. The EBR figure meets 124.
+       units and the statistics unit synthesizes to 53,965 LUT4 positions
+       and 113 EBR and packs to 57,063 TRELLIS_COMB (68 %), so the 70 %
+       limit (58,500) that the die crossing at 100 MHz needs is met
+       (runs/passthrough_seed1.md, commit 5c5187d). The units furthest above
+       their estimates are the crossbar (5,034 positions against 2,400, with
+       the eight switch watchers per direction not yet shared), the skew
+       rings (15,254 against 12,800, with a 760-position shifter per
+       direction), the host bridge and registers (3,163 against 1,800) and
+       the transmit side of the shell (6,996 against 5,600). The marker
+       engines (9,140 against 9,600) and the statistics unit (3,409 against
+       4,000) are within theirs. The EBR figure meets 124.
    * - K-61
      - A closed timing budget of the lane inputs
      - Not met. The Interface Specification, section 2.1, gives the IDDRX2F
@@ -260,14 +260,16 @@ test, and are not fixed.
        (about 110 lines, the largest pair in the duplicates listing of this
        change), so that nextpnr can run it without the repository's scripts.
    * - K-53
-     - txa_sclk keeps the least margin of all clocks and missed on seed 1 of
-       commit 0e941d7 (124.55 MHz, Run Log, section 23): 125.05 to 128.25 MHz
-       against 125 on every other locked run since commit 4b0986e, against 146 to
-       165 MHz for txb_sclk (Run Log, sections 17 to 19). The path is the
-       transmit time base's load compare, new offset and turn compare, two
-       carry chains and three LUT levels in 8.0 ns, on shell sites that the
-       shell lock fixes. Splitting it changes the shell, so the shell lock
-       and the route lock must be written again.
+     - rxb_sclk keeps the least margin of all clocks: 127.28 to 133.17 MHz
+       against 125 on the nine runs of commit 5c5187d (Run Log, section 26).
+       The path is the block-end compare of a lane receiver, a carry chain
+       and three LUT levels on shell sites that the shell lock fixes, so every
+       image inherits its placement. The transmit time base's load path,
+       which had the least margin under the earlier lock (txa_sclk 124.55 MHz
+       on seed 1 of commit 0e941d7), reaches 167.39 MHz or more under the
+       present one with the same logic, so that margin came from placement.
+       Splitting either path changes the shell, and the shell lock and the
+       route lock must then be written again.
    * - K-54
      - The core_clk listing of a run (scripts/sdf_paths.py) times only
        register-to-register paths within core_clk, with nextpnr's delays and
@@ -285,16 +287,17 @@ test, and are not fixed.
        times only maximum delays, and a global clock net used as data shows
        0 ns.
    * - K-56
-     - Lines the top-level testbench never reaches (96.6 % covered,
-       runs/coverage.md): the supervisor's exits from its interim states
-       (a transmit reset while moving to the local reference or in fallback,
-       lock or input loss in the wait states, a late-lock retry), shell
-       register accesses while the core is in reset or draining and the
-       time-out status, capture windows ended by a clock stop or resync, a
-       manual trigger while armed and the pairing error, a step or ramp
-       abort, a host write to the block of a waiting scheduled write, a map
-       armed while another is pending, and the scheduler's flag clear,
-       override count and position read. Only line coverage is measured.
+     - Lines the top-level testbench never reaches (97.2 % covered,
+       runs/coverage.md, commit 5c5187d): the supervisor's exits from its
+       interim states (a transmit reset while moving to the local reference
+       or in fallback, lock or input loss in the wait states, a late-lock
+       retry), shell register accesses while the core is in reset or
+       draining and the time-out status, capture windows ended by a clock
+       stop or resync, a manual trigger while armed and the pairing error, a
+       step or ramp abort, a map dropped because a switch lost its source, a
+       map armed while another is pending, and the scheduler's flag clear,
+       refused start, ignored write, override clear and position read. Only
+       line coverage is measured.
    * - K-57
      - The four-state run (runs/fourstate.md) watches only the output pins
        and the USB data enable, with idle input without markers and no
@@ -382,6 +385,22 @@ test, and are not fixed.
        value it leaves SCHED_OVERRIDES and SCHED_STATUS bit 2 unpredicted, and
        it marks writes to XBAR_MAP and LOCK_SUMMARY as possible clashes,
        which the Specification does not name.
+   * - K-71
+     - rtl/core/ring_lane.v, which no image uses and ring-unit still tests,
+       keeps the earlier adoption rule (first input position of a word).
+       Faults of run_verif.py that are planted into it cannot be caught by
+       the core cases, which do not build it (adopt-late is reported as not
+       caught by relock60k).
+   * - K-72
+     - The model predicts the bits of a relock's adopting word before the
+       first new block only when T0, the lock instant and D are all known,
+       and leaves them unknown otherwise, which is most relocks. The exact
+       case is covered by the model's unit tests and the core case
+       relock60k_split. The core case switch_bip7 covers D = 0 and one map.
+   * - K-73
+     - The shelltx restart sweep runs in Icarus only. Under Verilator 5.046 it
+       prints its PASS line and then aborts after $finish with "Missed a time
+       slot", so it is not part of shelltx-verilator.
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.
@@ -407,22 +426,26 @@ The parts below are specified but not built.
 1.4 Release Runs
 --------------------------------------------------------------------------------
 
-The release runs below were made, each from a clean export.
+The release runs below were made from clean exports of commit 5c5187d.
 
-* The passthrough image on four seeds (commit 62fb848, RTL of e6d7153): every
-  clock met on all four, core_clk 109.04 to 114.09 MHz (Run Log, section 20),
-  and the run of record of commit 2430c47 (106.11 MHz).
-* The routed bounds of every clock-domain crossing (scripts/check_crossings.py)
-  on all four seeds and on the run of record and the generator image: every
-  crossing listed and within its bound.
-* Line coverage of the top-level testbench: 96.6 % (runs/coverage.md).
-* The four-state run in Icarus after reset: no unknown output in any image
-  (runs/fourstate.md).
+* The passthrough image on seeds 1 to 4, the generator image on seeds 1 to 4
+  and the fallback image on seed 1, all with the shell and route locks:
+  every clock met on all nine, core_clk 102.34 MHz on the run of record
+  (Run Log, section 26).
+* The time-base check and the routed bounds of every clock-domain crossing
+  (scripts/check_crossings.py) on all nine runs: every crossing listed and
+  within its bound.
+* The multiboot flash of passthrough seed 1, fallback seed 1 and generator
+  seed 1, with its layout check.
+* The long scenarios of the top-level testbench (make tb-full, 35 and 1
+  passed) and the four-state run in Icarus after reset (runs/fourstate.md).
+* Line coverage of the top-level testbench: 97.2 % over 46 scenarios
+  (runs/coverage.md).
 
-The release runs below are not complete. The generator image met every clock
-on seed 1 only; its other seeds were not finished. The smoke test on the
-synthesized netlist does not pass (K-59). The multiboot flash of these
-bitstreams is recorded in the Run Log, section 23.
+The release runs below are not complete. The generator seeds 2 to 4 ran in
+exports of their own, because make full places that image on one seed. The
+smoke test on the synthesized netlist does not pass (K-59). Hold is not
+checked by the tool (K-14).
 
 1.5 Assumptions Not Confirmed
 --------------------------------------------------------------------------------

@@ -2,20 +2,18 @@
 
 ## 1 Run
 
-The run was made on commit 4c6aaa7 with the coverage target added in the working tree
-(mk/coverage.mk, scripts/coverage_report.py, tests/unit/coverage/), using Verilator 5.046 on
-3 cores:
+The run was made on commit 5c5187d, using Verilator 5.046 on 3 cores:
 
     make BUILD=<build folder> tb-coverage
 
-All 38 scenarios passed, and the run took 4 min 54 s including the report. The harnesses were
+All 46 scenarios passed. The harnesses were
 built beforehand (about 1.7 min each).
 
 Each image gets its own instrumented harness, built with `--coverage-line` and otherwise the
 options of the normal testbench builds, which are left untouched. The harness source is not
 changed. A small module is bound into the top of each image, and its final block writes the
 coverage data of the run into the run folder (`coverage.dat`). `verilator_coverage` merges the
-38 files and converts them to lcov lines. A line counts when `verilator_coverage` gives it a
+46 files and converts them to lcov lines. A line counts when `verilator_coverage` gives it a
 count, and it is covered when the merged count is above zero. The counts of all instances and
 of all three images are summed per source line, so a shell line is covered when any image
 reaches it.
@@ -26,13 +24,12 @@ The scenarios below ran, each on the harness of its image.
 
 | Harness | Scenarios | Count |
 |---|---|---:|
-| passthrough | tb-full set (16 smoke and 12 long scenarios) | 28 |
+| passthrough | tb-full set (23 smoke and 12 long scenarios) | 35 |
 | passthrough | verif-tb set | 8 |
 | fallback | tb_fallback_smoke | 1 |
 | generator | tb_gen_loopback, tb_gen_resets (the gen-tb set) | 2 |
 
-The longest runs were tb_full_frames (141 s) and tb_fallback_smoke (60 s). Every other
-scenario took between 7 and 27 s.
+
 
 ## 3 Results
 
@@ -48,22 +45,22 @@ The merged coverage of every counted RTL file is listed below.
 | rtl/core/core_fallback.v | 11 | 11 | 100.0 % |
 | rtl/core/core_generator.v | 16 | 16 | 100.0 % |
 | rtl/core/core_passthrough.v | 15 | 15 | 100.0 % |
-| rtl/core/core_regs.v | 447 | 420 | 94.0 % |
-| rtl/core/gen_skew.v | 65 | 65 | 100.0 % |
+| rtl/core/core_regs.v | 439 | 429 | 97.7 % |
+| rtl/core/gen_skew.v | 69 | 69 | 100.0 % |
 | rtl/core/gen_source.v | 71 | 71 | 100.0 % |
 | rtl/core/marker_engine_out.v | 241 | 238 | 98.8 % |
 | rtl/core/marker_in.v | 101 | 101 | 100.0 % |
 | rtl/core/reset_copy.v | 2 | 2 | 100.0 % |
 | rtl/core/ring_control.v | 64 | 58 | 90.6 % |
 | rtl/core/ring_div66.v | 13 | 13 | 100.0 % |
-| rtl/core/ring_engine.v | 650 | 647 | 99.5 % |
+| rtl/core/ring_engine.v | 655 | 652 | 99.5 % |
 | rtl/core/ring_mem.v | 1 | 1 | 100.0 % |
 | rtl/core/ring_shifter.v | 19 | 19 | 100.0 % |
 | rtl/core/ring_switch.v | 79 | 78 | 98.7 % |
 | rtl/core/stats_counters.v | 135 | 135 | 100.0 % |
 | rtl/core/stats_engine.v | 49 | 47 | 95.9 % |
-| rtl/core/stats_sched.v | 179 | 167 | 93.3 % |
-| rtl/core/xbar_ctrl.v | 139 | 129 | 92.8 % |
+| rtl/core/stats_sched.v | 179 | 170 | 95.0 % |
+| rtl/core/xbar_ctrl.v | 143 | 133 | 93.0 % |
 | rtl/shell/clocking.v | 2 | 2 | 100.0 % |
 | rtl/shell/host_async_fifo.v | 41 | 41 | 100.0 % |
 | rtl/shell/host_bridge.v | 32 | 31 | 96.9 % |
@@ -78,11 +75,11 @@ The merged coverage of every counted RTL file is listed below.
 | rtl/shell/supervisor.v | 146 | 122 | 83.6 % |
 | rtl/shell/timebase_link.v | 34 | 34 | 100.0 % |
 | rtl/shell/tx_direction.v | 7 | 7 | 100.0 % |
-| rtl/shell/tx_timebase.v | 84 | 84 | 100.0 % |
+| rtl/shell/tx_timebase.v | 93 | 93 | 100.0 % |
 | rtl/shell/tx_word_fifo.v | 43 | 43 | 100.0 % |
-| Total | 3,510 | 3,390 | 96.6 % |
+| Total | 3,524 | 3,424 | 97.2 % |
 
-The total of 96.6 % meets the target of 90 %. No line was excluded from the count.
+The total of 97.2 % meets the target of 90 %. No line was excluded from the count.
 
 ## 4 Lowest Coverage
 
@@ -108,21 +105,18 @@ is held in reset, none is in flight when the core reset arrives (the drain), and
 out, so status IN_RESET from the shell and TIMEOUT are never answered. An unknown write in
 the shell block (`default`) is never made.
 
-**rtl/core/xbar_ctrl.v (92.8 %, 10 lines).** A map is never dropped because a lane switch
+**rtl/core/xbar_ctrl.v (93.0 %, 10 lines).** A map is never dropped because a lane switch
 lost its source (cause UNLOCKED), and a map is never armed while the previous one is still
 pending, so `busy_refused` is never set.
 
-**rtl/core/stats_sched.v (93.3 %, 12 lines).** A scheduled access is never lost, the status
-flags are never cleared by a write, the override counter never counts, an ignored request is
-never flagged, the position register is never read, and the upper word of a counter is never
-read without its lower word first.
+**rtl/core/stats_sched.v (95.0 %, 9 lines).** The status flags are never cleared by a write,
+no start is refused and no write is ignored while the table runs, the override counter is
+never cleared by a write, the position register is never read, and the upper word of a
+counter is never read without its lower word first.
 
-**rtl/core/core_regs.v (94.0 %, 27 lines).** A host write never lands in the same register
-block as a waiting scheduled write, so the block comparison (`block_of`) is never evaluated
-and the scheduled write is never lost. A host request never arrives while the register
-sequencer is busy, a change abort is never written, the auxiliary read error is never
-returned, and the clear-on-write of the fill and marker tallies and of the output flags is
-never used.
+**rtl/core/core_regs.v (97.7 %, 10 lines).** A change abort is never written, the auxiliary
+read error is never returned, and the clear-on-write of the fill and marker tallies and of
+the output flags is never used.
 
 ## 5 Files Not Counted
 

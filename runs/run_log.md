@@ -592,3 +592,8 @@ fallback image and each of the four generator seeds, and check_shell_routes
 found the locked reference switch routes in passthrough seed 1, generator
 seed 1 and the fallback image. nextpnr 0.11.1 cannot report a hold violation in
 these images (Known Issues, K-14), so hold was not checked by the tool.
+
+The simulations of the release ran on the RTL of commit 5c5187d: make
+tb-full passed 35 passthrough scenarios and the fallback scenario, make
+fourstate passed on all three images with its planted faults caught, and make
+tb-coverage passed all 46 scenarios with 97.2 % of RTL lines (runs/coverage.md).
