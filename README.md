@@ -128,7 +128,7 @@ section 26) and name their run record. Commits after 5c5187d change only records
 | Hold of every clock | Not checked by the tool: nextpnr 0.11.1 cannot report a hold violation when every register clock is a global net, as in these images (Known Issues, K-14). Only the time-base hop has a hold check of its own |
 | Timing budget of the lane inputs | Not closed: the IDDRX2F setup and hold are taken from the Trellis timing database, but no figure bounds the edge-clock insertion minus the data input delay (Interface Specification, section 2.1, Known Issues, K-61) |
 | Record stalls beyond the interface bound | Listed miss verif-deadline (K-11) |
-| Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it; with a model that inverts such reads 14 of 15 tb-smoke scenarios passed on the RTL of commit 4c6aaa7 and tb_step_large returned one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
+| Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it. On commit 5c5187d the strict RAM model stopped all 23 tb-smoke scenarios at that collision in the host command buffer (runs/run_log.md, section 26); with a model that inverts such reads, 14 of 15 scenarios passed on the RTL of commit 4c6aaa7 and tb_step_large returned one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
 | Release from a clean checkout in one `make full` | `make full` places the generator image on one seed; seeds 2 to 4 of the release ran in their own exports (runs/run_log.md, section 26) |
 
 Every open item, weakness and unconfirmed assumption is in doc/known_issues.rst.

@@ -597,3 +597,7 @@ The simulations of the release ran on the RTL of commit 5c5187d: make
 tb-full passed 35 passthrough scenarios and the fallback scenario, make
 fourstate passed on all three images with its planted faults caught, and make
 tb-coverage passed all 46 scenarios with 97.2 % of RTL lines (runs/coverage.md).
+make tb-netlist on the same commit failed as before: the strict RAM model
+stopped each of the 23 tb-smoke scenarios at 2.0 to 2.2 us, on a same-row read
+and write of the host command buffer (K-59). The run with the model that
+inverts a colliding read was not repeated on this commit.
