@@ -89,7 +89,7 @@ Icarus Verilog 13 and Python 3.11 (standard library only).
 
 ## Status
 
-Test figures below come from `.ci/run` on commit 5c5187d (49 checks passed, 0 failed, one listed miss) unless a row
+Test figures below come from `.ci/run` on commits 5c5187d and 178050f (49 checks passed, 0 failed, one listed miss) unless a row
 names another run. Place-and-route figures come from the release run of commit 5c5187d (build ID 5c5187d8, runs/run_log.md,
 section 26) and name their run record. Commits after 5c5187d change only records and documents.
 
@@ -116,7 +116,7 @@ section 26) and name their run record. Commits after 5c5187d change only records
 | Multiboot flash | `make flash SEED=1` built the flash from the checked bitstreams of passthrough seed 1, fallback seed 1 and generator seed 1 of commit 5c5187d with ecpmulti, and its layout check passed (runs/run_log.md, section 26); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
-| CI | `.ci/run` on a clean clone with an empty HOME: CI_ROW |
+| CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 535 s on commit 178050f (one listed miss); 49 passed, 407 s on commit 5c5187d |
 | Planted bugs caught | `make planted-bugs`: 16 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL |
 | Listed misses fail only in their stated way | scripts/run_checks.py counts a listed check as its known miss only when every stated log line appears and no other failure line does (self-test in flow-selftest) |
 
