@@ -211,7 +211,8 @@ Any access in the fallback image (reg_err)         3
 =================================================  ======
 
 An arming write to a direction held in reset arms nothing and answers in 5
-cycles. A read returns the register as it is when the access reaches the core,
+cycles. An access that meets a scheduled write (Specification, section 13.3.3)
+is answered up to 6 cycles later than listed, and within the 16. A read returns the register as it is when the access reaches the core,
 and live status (delay, offset, locks, flags) is sampled 1 to 3 cycles before
 reg_ack. The shell answers the host as listed below.
 
@@ -617,7 +618,9 @@ Core reset while a core access waits                                       An ac
 Host write and scheduled write to one output lane block, or both to        The host write takes effect. The scheduled write is
 XBAR_NEXT or XBAR_CTRL of one direction, applied in one cycle              dropped, counted in SCHED_OVERRIDES and flagged in
                                                                            SCHED_STATUS bit 2, and the table goes on.
-Host write to another register in the cycle of a scheduled write           Both take effect, the scheduled write one cycle later.
+Host write to another register in the cycle of a scheduled write           Both take effect, the scheduled write first when it
+                                                                           arrives before the host access starts, and otherwise
+                                                                           when the core registers answer the host access.
 Scheduled write with a map, step or ramp rule that refuses it              Refused as the same host write would be, and counted
                                                                            in OUT_REFUSED.
 Scheduled entries of both directions ready in one cycle                    The direction not served last goes first.

@@ -1209,9 +1209,12 @@ scheduled write is dropped when the host write is to the same output lane block
 (0x400 + 0x40 x j to 0x43C + 0x40 x j) or, for a scheduled write of XBAR_NEXT
 or XBAR_CTRL, to either of these registers of the same direction. The dropped
 entry is not retried. It counts in SCHED_OVERRIDES, sets SCHED_STATUS bit 2 and
-moves SCHED_HEAD on, and the table goes on with the next entry. A host write to
-any other register of that cycle holds the scheduled write for one cycle, after
-which it takes effect. A write that the core registers do not answer within 64
+moves SCHED_HEAD on, and the table goes on with the next entry. The core
+registers run one access at a time, and a host request that arrives in the
+cycle of a scheduled write starts first. A scheduled write that is not dropped
+and meets a host access that has started waits until the core registers answer
+that access, and then takes effect. One that arrives before the host access
+starts goes first. A write that the core registers do not answer within 64
 cycles is given up and counted as overridden in the same way. The outcomes of
 other requests that meet are listed in the Interface Specification, section 6.
 
