@@ -352,17 +352,6 @@ test, and are not fixed.
        with the time-base offset of the present shell). Nothing checks that
        the condition is still hit after a change that moves the word
        boundaries.
-   * - K-66
-     - A host CHANGE_CTRL arm that meets a scheduled arm is answered 17 core
-       cycles after its request (18 at the core ports), above the 16 cycles
-       of the Interface Specification, section 3.4. The shell accepts an
-       acknowledge up to 18 cycles after the request, so the access completes
-       with no margin.
-   * - K-67
-     - A scheduled write that meets a host write to another register waits
-       until the sequencer is free, 3 to 8 core cycles depending on the host
-       access, while the Specification, section 13.3.3, says one cycle. Only
-       the order of the two writes is checked (tb_core_regs).
    * - K-68
      - tests/known_misses.txt states the failure of each listed check as log
        patterns, and scripts/run_checks.py counts any other failure line as a

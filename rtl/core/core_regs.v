@@ -278,19 +278,23 @@ module core_regs (
     reg  [31:0] sched_data_q;
     wire        sched_now = sched_req || sched_pending;
 
-    // A scheduler write goes ahead of a host request that has not started,
-    // also in its arrival cycle, so that only a write arriving in the cycle
-    // in which a host write is applied can lose to it. An access can start
-    // in S_ANSWER of the one before, which keeps a host access behind a
-    // scheduled arm within 17 cycles.
+    // A host request goes ahead of a scheduler write that arrives in the
+    // same cycle, and a scheduler write that has arrived goes ahead of a host
+    // request that arrives later. Only a write arriving in the cycle in
+    // which a host write is applied can lose to it. An access can start in
+    // S_ANSWER of the one before, or in S_ARM of a scheduled arm, which
+    // answers no host. A host access behind a scheduled arm that started one
+    // cycle before its request is therefore answered 15 cycles after it.
     //
     // The address is decoded as the access starts and the results are
     // registered with it, so the writes of the next cycle see only flags.
-    wire        starting    = (state == S_IDLE || state == S_ANSWER) && (host_now || sched_now);
-    wire [15:0] start_addr  = sched_pending ? sched_addr_q : sched_req ? sched_addr : req ? addr : host_addr;
-    wire [31:0] start_data  = sched_pending ? sched_data_q : sched_req ? sched_wdata : req ? wdata : host_data;
-    wire        start_we    = sched_now || (req ? we : host_we);
-    wire [1:0]  start_held  = (sched_pending ? sched_held : !sched_req && !req ? pending_held : 2'b00) | held;
+    wire        free        = state == S_IDLE || state == S_ANSWER || (state == S_ARM && access_sched);
+    wire        starting    = free && (host_now || sched_now);
+    wire        pick_sched  = sched_now && !host_now;
+    wire [15:0] start_addr  = !pick_sched ? (req ? addr : host_addr) : sched_pending ? sched_addr_q : sched_addr;
+    wire [31:0] start_data  = !pick_sched ? (req ? wdata : host_data) : sched_pending ? sched_data_q : sched_wdata;
+    wire        start_we    = pick_sched || (req ? we : host_we);
+    wire [1:0]  start_held  = (!pick_sched ? (req ? 2'b00 : pending_held) : sched_pending ? sched_held : 2'b00) | held;
 
     wire [3:0]  start_window = start_addr[15:12];
     wire        start_dir    = start_window == 4'd2;
@@ -446,7 +450,7 @@ module core_regs (
             is_input     <= start_input;
             is_output    <= start_output;
             mapped       <= start_mapped;
-            aux_hit      <= !sched_now && (start_window == 4'd3 || start_window == 4'd4);
+            aux_hit      <= !pick_sched && (start_window == 4'd3 || start_window == 4'd4);
             index        <= start_index;
             in_file      <= start_in_file;
             is_counter   <= start_counter;
@@ -737,7 +741,7 @@ module core_regs (
             pending_held <= pending_held | held;
         if (sched_pending)
             sched_held <= sched_held | held;
-        if (req && !(starting && !sched_now)) begin
+        if (req && !starting) begin
             host_pending <= 1'b1;
             pending_held <= held;
             host_we      <= we;
@@ -755,8 +759,8 @@ module core_regs (
             access_we    <= start_we;
             access_addr  <= start_addr;
             access_data  <= start_data;
-            access_sched <= sched_now;
-            if (sched_now)
+            access_sched <= pick_sched;
+            if (pick_sched)
                 sched_pending <= sched_pending && sched_req;
             else
                 host_pending <= 1'b0;
@@ -790,8 +794,10 @@ module core_regs (
                     state <= S_ARM;
             end
 
+            // a scheduled arm is done here and makes room for the next access
             S_ARM: begin
-                state <= S_ANSWER;
+                state      <= !access_sched ? S_ANSWER : starting ? S_WAIT : S_IDLE;
+                sched_done <= access_sched;
                 // one enable per direction keeps the hand-over free of muxes
                 for (side = 0; side < 2; side = side + 1)
                     if (direction == side[0]) begin
