@@ -211,10 +211,12 @@ Any access in the fallback image (reg_err)         3
 =================================================  ======
 
 An arming write to a direction held in reset arms nothing and answers in 5
-cycles. An access that meets a scheduled write (Specification, section 13.3.3)
-is answered up to 6 cycles later than listed, and within the 16. A read returns the register as it is when the access reaches the core,
-and live status (delay, offset, locks, flags) is sampled 1 to 3 cycles before
-reg_ack. The shell answers the host as listed below.
+cycles. An access of the core registers that meets a scheduled write
+(Specification, section 13.3.3) is answered up to 6 cycles later than listed,
+and within the 16. An access from 0x3000 to 0x4FFF never waits for a
+scheduled write. A read returns the register as it is when the access reaches
+the core, or after a scheduled write that goes ahead of it, and live status
+(delay, offset, locks, flags) is sampled 1 to 3 cycles before reg_ack. The shell answers the host as listed below.
 
 * When core_rst is high at the request, the shell answers status 1 at once and
   does not forward the access.

@@ -209,7 +209,6 @@ module core_regs (
     localparam [2:0] S_DATA   = 3'd3;
     localparam [2:0] S_ARM    = 3'd4;
     localparam [2:0] S_ANSWER = 3'd5;
-    localparam [2:0] S_AUX    = 3'd6;
 
     reg  [2:0]  state;
     reg         direction;
@@ -257,10 +256,15 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Access decode
     // -----------------------------------------------------------------------
-    reg         access_we;
-    reg  [15:0] access_addr;
+    reg  [15:2] access_addr;
     reg  [31:0] access_data;
     reg         access_sched;
+
+    // Host accesses of the aux units bypass the sequencer, so that they
+    // never wait for a scheduled write.
+    wire        host_aux = req && (addr[15:12] == 4'd3 || addr[15:12] == 4'd4);
+    reg         aux_launch;
+    reg         aux_busy;
     reg  [3:0]  aux_wait;
 
     // a host request that has to wait for the sequencer
@@ -270,7 +274,7 @@ module core_regs (
     reg         host_we;
     reg  [15:0] host_addr;
     reg  [31:0] host_data;
-    wire        host_now = req || host_pending;
+    wire        host_now = (req && !host_aux) || host_pending;
 
     // scheduler write waiting for the sequencer
     reg         sched_pending;
@@ -315,7 +319,6 @@ module core_regs (
     reg         is_input;
     reg         is_output;
     reg         mapped;
-    reg         aux_hit;
     reg         write_pulse;     // high in S_WAIT of a write that was not held at the start
     reg         kind_flags;      // output lane register of the access, by kind
     reg         kind_change;
@@ -450,7 +453,6 @@ module core_regs (
             is_input     <= start_input;
             is_output    <= start_output;
             mapped       <= start_mapped;
-            aux_hit      <= !pick_sched && (start_window == 4'd3 || start_window == 4'd4);
             index        <= start_index;
             in_file      <= start_in_file;
             is_counter   <= start_counter;
@@ -644,7 +646,7 @@ module core_regs (
     wire        scan_take = scan_go && scan_kind <= T_MARKERS_OUT;
     wire        step_late = arm_value[1][22:0] >= position_end;
     wire        ramp_late = arm_value[4][22:0] >= position_end;
-    wire        aux_done  = state == S_AUX && (aux_ack || aux_wait == 4'd8);
+    wire        aux_done  = aux_busy && (aux_ack || aux_wait == 4'd8);
     integer     side;
     integer     lane;
     wire [8:0]  arm_base  = arm_change ? {direction, 2'b01, out_lane, 3'd0} : {direction, index};
@@ -662,7 +664,7 @@ module core_regs (
 
     // The tally selects are registered from the next state of the sequencer
     // and of the scan, so the tally mux starts at a flip-flop.
-    wire        reading_next = state == S_WAIT && !aux_hit && mapped && !arming && !rst;
+    wire        reading_next = state == S_WAIT && mapped && !arming && !rst;
 
     always @(posedge clk) begin
         tally_lane <= rst          ? 16'd1
@@ -741,7 +743,7 @@ module core_regs (
             pending_held <= pending_held | held;
         if (sched_pending)
             sched_held <= sched_held | held;
-        if (req && !starting) begin
+        if (req && !host_aux && !starting) begin
             host_pending <= 1'b1;
             pending_held <= held;
             host_we      <= we;
@@ -756,8 +758,7 @@ module core_regs (
         end
 
         if (starting) begin
-            access_we    <= start_we;
-            access_addr  <= start_addr;
+            access_addr  <= start_addr[15:2];
             access_data  <= start_data;
             access_sched <= pick_sched;
             if (pick_sched)
@@ -772,13 +773,8 @@ module core_regs (
                     state <= S_WAIT;
 
             S_WAIT: begin
-                state <= aux_hit ? S_AUX : !mapped ? S_ANSWER : arming ? S_READ : S_DATA;
+                state <= !mapped ? S_ANSWER : arming ? S_READ : S_DATA;
                 reads <= 3'd0;
-                aux_req   <= aux_hit;
-                aux_we    <= access_we;
-                aux_addr  <= access_addr;
-                aux_wdata <= access_data;
-                aux_wait  <= 4'd0;
                 answer_word  <= 32'd0;
                 answer_tally <= 5'd0;
                 answer_live  <= 32'd0;
@@ -838,16 +834,6 @@ module core_regs (
                     answer_word <= word_value;
             end
 
-            // an aux unit answers within 8 cycles, otherwise status 2
-            S_AUX: begin
-                aux_wait <= aux_wait + 4'd1;
-                if (aux_ack || aux_wait == 4'd8) begin
-                    state <= S_IDLE;
-                    ack   <= 1'b1;
-                    err   <= !aux_ack || aux_err;
-                end
-            end
-
             default: begin
                 state      <= starting ? S_WAIT : S_IDLE;
                 ack        <= !access_sched;
@@ -856,6 +842,26 @@ module core_regs (
                     err <= !mapped;
             end
         endcase
+
+        // aux access, answered within 8 cycles, otherwise status 2
+        aux_launch <= host_aux;
+        if (host_aux) begin
+            aux_we    <= we;
+            aux_addr  <= addr;
+            aux_wdata <= wdata;
+        end
+        if (aux_launch) begin
+            aux_req  <= 1'b1;
+            aux_busy <= 1'b1;
+            aux_wait <= 4'd0;
+        end else if (aux_busy) begin
+            aux_wait <= aux_wait + 4'd1;
+        end
+        if (aux_done) begin
+            aux_busy <= 1'b0;
+            ack      <= 1'b1;
+            err      <= !aux_ack || aux_err;
+        end
 
         // read data, with the error case of the aux port as a clear
         if (aux_done && !(aux_ack && !aux_err))
@@ -882,6 +888,8 @@ module core_regs (
             err           <= 1'b0;
             sweeping      <= 2'b00;
             aux_req       <= 1'b0;
+            aux_launch    <= 1'b0;
+            aux_busy      <= 1'b0;
             host_pending  <= 1'b0;
             sched_pending <= 1'b0;
             sched_done    <= 1'b0;
