@@ -620,7 +620,7 @@ Core reset while a core access waits                                       An ac
 Host write and scheduled write to one output lane block, or both to        The host write takes effect. The scheduled write is
 XBAR_NEXT or XBAR_CTRL of one direction, applied in one cycle              dropped, counted in SCHED_OVERRIDES and flagged in
                                                                            SCHED_STATUS bit 2, and the table goes on.
-Host write to another register in the cycle of a scheduled write           Both take effect, the scheduled write first when it
+Host write to another core register in the cycle of a scheduled write      Both take effect, the scheduled write first when it
                                                                            arrives before the host access starts, and otherwise
                                                                            when the core registers answer the host access.
 Scheduled write with a map, step or ramp rule that refuses it              Refused as the same host write would be, and counted

@@ -1210,13 +1210,16 @@ scheduled write is dropped when the host write is to the same output lane block
 or XBAR_CTRL, to either of these registers of the same direction. The dropped
 entry is not retried. It counts in SCHED_OVERRIDES, sets SCHED_STATUS bit 2 and
 moves SCHED_HEAD on, and the table goes on with the next entry. The core
-registers run one access at a time, and a host request that arrives in the
-cycle of a scheduled write starts first. A scheduled write that is not dropped
-and meets a host access that has started waits until the core registers answer
-that access, and then takes effect. One that arrives before the host access
-starts goes first. A write that the core registers do not answer within 64
-cycles is given up and counted as overridden in the same way. The outcomes of
-other requests that meet are listed in the Interface Specification, section 6.
+registers (0x1000 to 0x2FFF) run one access at a time, and a host request that
+arrives in the cycle of a scheduled write starts first. A scheduled write that
+is not dropped and meets a host access of the core registers that has started
+waits until the core registers answer that access, and then takes effect. One
+that arrives before the host access starts goes first. Host accesses from
+0x3000 to 0x4FFF go to the capture, checker and statistics units, and a
+scheduled write neither waits for them nor holds them. A write that the core
+registers do not answer within 64 cycles is given up and counted as overridden
+in the same way. The outcomes of other requests that meet are listed in the
+Interface Specification, section 6.
 
 13.3.4 Resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
