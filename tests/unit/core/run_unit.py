@@ -12,6 +12,8 @@ limit and prints exactly "PASS <test>" with no line starting with FAIL.
 With --mutants every mutation is applied to a copy of the sources and the
 tests named for it must then fail. A mutation whose text is not found
 exactly once is an error, so an edited line cannot make the check pass.
+When a test already fails on the unmutated sources, a mutant counts as
+caught only when its failure lines differ from those of that run.
 """
 import os
 import shutil
@@ -132,7 +134,7 @@ MUTATIONS = [
 
 
 def build_and_run(source_root, work, test):
-    """Return (passed, message)."""
+    """Return (passed, message, failure lines)."""
     build = os.path.abspath(os.path.join(work, test))
     shutil.rmtree(build, ignore_errors=True)
     os.makedirs(build)
@@ -147,23 +149,24 @@ def build_and_run(source_root, work, test):
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=TIME_LIMIT)
         except subprocess.TimeoutExpired:
-            return False, "build timed out"
+            return False, "build timed out", []
     if result.returncode != 0:
-        return False, "build failed, see " + os.path.join(build, "build.log")
+        return False, "build failed, see " + os.path.join(build, "build.log"), []
     try:
         result = subprocess.run([os.path.join(build, test)], cwd=build, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
-        return False, "run timed out"
+        return False, "run timed out", ["run timed out"]
     output = result.stdout.decode(errors="replace")
     with open(os.path.join(build, "run.log"), "w") as log:
         log.write(output)
     lines = output.splitlines()
     failures = [line for line in lines if line.startswith("FAIL")]
     if result.returncode != 0 or failures or ("PASS " + test) not in lines:
-        shown = "\n".join(failures[:10]) or "no PASS line (exit %d)" % result.returncode
-        return False, shown
-    return True, "PASS " + test
+        if not failures:
+            failures = ["no PASS line (exit %d)" % result.returncode]
+        return False, "\n".join(failures), failures
+    return True, "PASS " + test, []
 
 
 def run_tests(work, tests):
@@ -173,7 +176,7 @@ def run_tests(work, tests):
             print("FAIL %s: unknown test" % test)
             status = 1
             continue
-        passed, message = build_and_run(ROOT, work, test)
+        passed, message, _ = build_and_run(ROOT, work, test)
         print(message if passed else "FAIL %s: %s" % (test, message))
         status |= 0 if passed else 1
     return status
@@ -181,6 +184,7 @@ def run_tests(work, tests):
 
 def run_mutants(work):
     status = 0
+    unmutated = {}
     for name, path, old, new, tests in MUTATIONS:
         copy = os.path.join(work, name, "src")
         shutil.rmtree(os.path.join(work, name), ignore_errors=True)
@@ -196,15 +200,28 @@ def run_mutants(work):
         with open(target, "w") as handle:
             handle.write(text.replace(old, new))
         for test in tests:
-            passed, message = build_and_run(copy, os.path.join(work, name), test)
+            passed, message, failures = build_and_run(copy, os.path.join(work, name), test)
             if "build failed" in message or "build timed out" in message:
                 print("FAIL mutant %s: %s" % (name, message))
                 status = 1
-            elif passed:
+                continue
+            if passed:
                 print("FAIL mutant %s: not caught by %s" % (name, test))
                 status = 1
-            else:
+                continue
+            if test not in unmutated:
+                unmutated[test] = build_and_run(ROOT, os.path.join(work, "unmutated"), test)
+            plain_passed, plain_message, plain_failures = unmutated[test]
+            if plain_passed:
                 print("caught %s by %s" % (name, test))
+            elif "build failed" in plain_message or "build timed out" in plain_message:
+                print("FAIL mutant %s: unmutated %s: %s" % (name, test, plain_message))
+                status = 1
+            elif sorted(failures) == sorted(plain_failures):
+                print("FAIL mutant %s: %s fails only as on the unmutated sources" % (name, test))
+                status = 1
+            else:
+                print("caught %s by %s, failing otherwise than the unmutated sources" % (name, test))
     return status
 
 
