@@ -19,6 +19,13 @@ module tb_core_regs;
     wire         ack;
     wire         err;
     wire [31:0]  rdata;
+    wire         aux_req;
+    wire         aux_we;
+    wire [15:0]  aux_addr;
+    wire [31:0]  aux_wdata;
+    wire         aux_ack;
+    wire         aux_err;
+    wire [31:0]  aux_rdata;
     wire [63:0]  xbar_next;
     wire [1:0]   xbar_arm;
     wire [5:0]   xbar_clear;
@@ -76,6 +83,13 @@ module tb_core_regs;
         .ack                (ack),
         .err                (err),
         .rdata              (rdata),
+        .aux_req            (aux_req),
+        .aux_we             (aux_we),
+        .aux_addr           (aux_addr),
+        .aux_wdata          (aux_wdata),
+        .aux_ack            (aux_ack),
+        .aux_err            (aux_err),
+        .aux_rdata          (aux_rdata),
         .sched_req          (sched_req),
         .sched_addr         (sched_addr),
         .sched_wdata        (sched_wdata),
@@ -123,6 +137,30 @@ module tb_core_regs;
     );
 
     integer errors = 0;
+
+    // -----------------------------------------------------------------------
+    // Aux unit
+    // -----------------------------------------------------------------------
+    // The unit answers aux_delay cycles after the cycle of its request, and
+    // never when aux_delay is 0. It reads back its address in both halves.
+    localparam integer AUX_LONGEST = 8;
+
+    integer    aux_delay;
+    integer    aux_requests;
+    reg [15:0] aux_sent = 16'd0;
+    reg [31:0] aux_data = 32'd0;
+
+    assign aux_ack   = aux_delay > 0 && aux_sent[aux_delay - 1];
+    assign aux_err   = 1'b0;
+    assign aux_rdata = aux_ack ? aux_data : 32'd0;
+
+    always @(posedge clk) begin
+        if (!rst && aux_req) begin
+            aux_requests = aux_requests + 1;
+            aux_data <= {~aux_addr, aux_addr};
+        end
+        aux_sent <= {aux_sent[14:0], !rst && aux_req};
+    end
 
     // -----------------------------------------------------------------------
     // Pulse counters on the unit side
@@ -511,67 +549,205 @@ module tb_core_regs;
     endtask
 
     // -----------------------------------------------------------------------
-    // Host write and scheduled write meeting
+    // Host access and scheduled write meeting
     // -----------------------------------------------------------------------
     // The scheduled write arrives lead cycles after the host request, or
-    // before it when lead is negative. An idle sequencer applies the host
-    // write in the cycle after its request, so lead = 1 is the one arrival
-    // in the cycle of the host write. A scheduled write that arrives earlier
-    // must take effect first, and one that arrives later after it.
+    // before it when lead is negative. An idle sequencer applies a host write
+    // in the cycle after its request, so lead = 1 is the one arrival in the
+    // cycle of the host write.
     //
-    // A host arm behind a scheduled arm waits longest. HOST_WAIT is 18
-    // cycles at the core ports, the latest acknowledge the shell takes.
-    localparam integer LEAD_FIRST = -12;
-    localparam integer LEAD_LAST  = 12;
-    localparam integer HOST_WAIT  = 17;
+    // The core top registers reg_req once ahead of core_regs and drives
+    // reg_ack straight from it, so the 16 cycles of the register port are 15
+    // here. CYCLES_* are the listed cycles at the core ports.
+    localparam integer LEAD_FIRST   = -12;
+    localparam integer LEAD_LAST    = 12;
+    localparam integer PORT_BOUND   = 16;
+    localparam integer BOUNDARY     = 1;
+    localparam integer HOST_BOUND   = PORT_BOUND - BOUNDARY;
+    localparam integer MEET_EXTRA   = 6;
+    localparam integer CYCLES_PLAIN = 5;
+    localparam integer CYCLES_MAP   = 6;
+    localparam integer CYCLES_ARM   = 10;
+    localparam integer PLAIN_MOST   = CYCLES_PLAIN - BOUNDARY + MEET_EXTRA;
+    localparam integer MAP_MOST     = CYCLES_MAP - BOUNDARY + MEET_EXTRA;
+    localparam integer ARM_MOST     = CYCLES_ARM - BOUNDARY + MEET_EXTRA;
 
-    integer host_cycles;
-    integer host_longest;
-    integer meetings;
-    integer meeting_drops;
+    // effect ids: 0 to 15 step arm of output lane n, 16 to 31 ramp arm,
+    // 32 and 33 map arm of a direction, 34 to 49 REWRITE change, 50 aux request
+    localparam integer EFFECTS    = 51;
+    localparam integer EFFECT_AUX = 50;
 
-    task automatic meet(input [15:0] host_address, input [31:0] host_value,
+    integer     host_cycles;
+    integer     host_longest;
+    integer     meetings;
+    integer     meeting_drops;
+    integer     effect_first [0:EFFECTS-1];
+    integer     effect_count [0:EFFECTS-1];
+    reg [143:0] rewrite_seen;
+    reg [48:0]  aux_seen;
+
+    function automatic integer effect_of(input reg write, input [15:0] address, input [31:0] value);
+        integer lane;
+        begin
+            lane = 8 * (address[15:12] == 4'd2) + address[8:6];
+            if (address[15:12] == 4'd3 || address[15:12] == 4'd4)
+                effect_of = EFFECT_AUX;
+            else if (!write)
+                effect_of = -1;
+            else if (address[11:0] == 12'h008 && value[0])
+                effect_of = 32 + (address[15:12] == 4'd2);
+            else if (address[11:9] == 3'b010 && address[5:0] == 6'h1C && value[0])
+                effect_of = lane;
+            else if (address[11:9] == 3'b010 && address[5:0] == 6'h1C && value[1])
+                effect_of = 16 + lane;
+            else if (address[11:9] == 3'b010 && address[5:0] == 6'h20)
+                effect_of = 34 + lane;
+            else
+                effect_of = -1;
+        end
+    endfunction
+
+    task automatic note_effect(input integer id, input integer cycle);
+        begin
+            if (effect_count[id] == 0)
+                effect_first[id] = cycle;
+            effect_count[id] = effect_count[id] + 1;
+        end
+    endtask
+
+    // One host access against one scheduled write; sched_address 0 sends
+    // none. The host answer must come within most cycles, or in exactly most
+    // when exactly is set.
+    task automatic meet(input reg host_write, input [15:0] host_address, input [31:0] host_value,
                         input [15:0] sched_address, input [31:0] sched_value,
-                        input integer lead, input reg dropped);
-        integer c, answers_before, drops_before;
+                        input integer lead, input reg dropped, input reg host_err,
+                        input integer most, input reg exactly);
+        integer c, n, t, host_effect, sched_effect, sent;
+        integer answers_before, drops_before, arms_before, aux_before, arms_expected;
         begin
             repeat (20) @(negedge clk);
+            sent         = sched_address != 16'd0;
+            host_effect  = effect_of(host_write, host_address, host_value);
+            sched_effect = sent ? effect_of(1'b1, sched_address, sched_value) : -1;
+            for (n = 0; n < EFFECTS; n = n + 1) begin
+                effect_first[n] = 0;
+                effect_count[n] = 0;
+            end
+            for (n = 0; n < 16; n = n + 1)
+                rewrite_seen[9*n +: 9] = {rewrite_enable[n], rewrite_lane[8*n +: 8]};
             answers_before = sched_answers;
             drops_before   = sched_drops;
+            arms_before    = step_arms + ramp_arms + xbar_arms[0] + xbar_arms[1];
+            aux_before     = aux_requests;
             rewrites       = 0;
             host_cycles    = -1;
             read_err       = 1'b0;
+            read_value     = 32'd0;
+            aux_seen       = 49'd0;
+
+            // drive both sides, then note every answer and effect
             for (c = lead < 0 ? lead : 0; c <= 40; c = c + 1) begin
                 req         = c == 0;
-                we          = 1'b1;
+                we          = host_write;
                 addr        = host_address;
                 wdata       = host_value;
-                sched_req   = c == lead;
+                sched_req   = sent && c == lead;
                 sched_addr  = sched_address;
                 sched_wdata = sched_value;
                 @(negedge clk);
+                t = c + 1;
                 if (ack && host_cycles < 0) begin
-                    host_cycles = c + 1;
+                    host_cycles = t;
                     read_err    = err;
+                    read_value  = rdata;
+                end
+                for (n = 0; n < 16; n = n + 1) begin
+                    if (arm_step[n])
+                        note_effect(n, t);
+                    if (arm_ramp[n])
+                        note_effect(16 + n, t);
+                    if ({rewrite_enable[n], rewrite_lane[8*n +: 8]} !== rewrite_seen[9*n +: 9])
+                        note_effect(34 + n, t);
+                    rewrite_seen[9*n +: 9] = {rewrite_enable[n], rewrite_lane[8*n +: 8]};
+                end
+                if (xbar_arm[0])
+                    note_effect(32, t);
+                if (xbar_arm[1])
+                    note_effect(33, t);
+                if (aux_req) begin
+                    note_effect(EFFECT_AUX, t);
+                    aux_seen = {aux_we, aux_addr, aux_wdata};
                 end
             end
             req       = 1'b0;
             sched_req = 1'b0;
-            meetings  = meetings + 1;
+            repeat (10) @(negedge clk);
+            meetings      = meetings + 1;
             meeting_drops = meeting_drops + sched_drops - drops_before;
             if (host_cycles > host_longest)
                 host_longest = host_cycles;
-            if (host_cycles < 0 || host_cycles > HOST_WAIT || read_err) begin
-                $display("FAIL meet %h %h lead %0d: host ack after %0d cycles, err %b",
-                         host_address, sched_address, lead, host_cycles, read_err);
+
+            // host answer
+            if (host_cycles < 0 || host_cycles > HOST_BOUND
+                || (exactly ? host_cycles != most : host_cycles > most) || read_err !== host_err) begin
+                $display("FAIL meet %h %h lead %0d: host ack after %0d cycles, err %b, expected %0s%0d, err %b",
+                         host_address, sched_address, lead, host_cycles, read_err,
+                         exactly ? "exactly " : "at most ", most, host_err);
                 errors = errors + 1;
             end
-            if (sched_answers + sched_drops - answers_before - drops_before != 1
+
+            // scheduled answer
+            if (sched_answers + sched_drops - answers_before - drops_before != sent
                 || (sched_drops - drops_before == 1) != dropped) begin
                 $display("FAIL meet %h %h lead %0d: %0d done, %0d dropped, expected %0s",
                          host_address, sched_address, lead, sched_answers - answers_before,
-                         sched_drops - drops_before, dropped ? "a drop" : "done");
+                         sched_drops - drops_before, !sent ? "none" : dropped ? "a drop" : "done");
                 errors = errors + 1;
+            end
+
+            // every effect once, and no other
+            for (n = 0; n < EFFECTS; n = n + 1)
+                if (effect_count[n] != (n == host_effect) + (n == sched_effect && !dropped)) begin
+                    $display("FAIL meet %h %h lead %0d: effect %0d seen %0d times, first in cycle %0d",
+                             host_address, sched_address, lead, n, effect_count[n], effect_first[n]);
+                    errors = errors + 1;
+                end
+            arms_expected = (host_effect >= 0 && host_effect < 34)
+                          + (sched_effect >= 0 && sched_effect < 34 && !dropped);
+            if (step_arms + ramp_arms + xbar_arms[0] + xbar_arms[1] - arms_before != arms_expected
+                || aux_requests - aux_before != (host_effect == EFFECT_AUX)) begin
+                $display("FAIL meet %h %h lead %0d: %0d arm pulses, %0d aux requests, expected %0d and %0d",
+                         host_address, sched_address, lead,
+                         step_arms + ramp_arms + xbar_arms[0] + xbar_arms[1] - arms_before,
+                         aux_requests - aux_before, arms_expected, host_effect == EFFECT_AUX);
+                errors = errors + 1;
+            end
+            if (host_effect == EFFECT_AUX
+                && aux_seen !== {host_write, host_address, host_write ? host_value : aux_seen[31:0]}) begin
+                $display("FAIL meet %h %h lead %0d: aux request %h", host_address, sched_address, lead, aux_seen);
+                errors = errors + 1;
+            end
+
+            // order: an earlier arrival goes first, except past an aux access,
+            // which never waits; any later one after the host answer
+            if (sent && !dropped && sched_effect >= 0 && sched_effect != host_effect && host_cycles >= 0
+                && effect_count[sched_effect] == 1 && (host_effect < 0 || effect_count[host_effect] == 1)) begin
+                if (lead < 0 && host_effect != EFFECT_AUX
+                    && (effect_first[sched_effect] >= host_cycles
+                        || (host_effect >= 0 && effect_first[sched_effect] >= effect_first[host_effect]))) begin
+                    $display("FAIL meet %h %h lead %0d: scheduled write in cycle %0d, host effect %0d, ack %0d, expected the scheduled write first",
+                             host_address, sched_address, lead, effect_first[sched_effect],
+                             host_effect >= 0 ? effect_first[host_effect] : -1, host_cycles);
+                    errors = errors + 1;
+                end
+                if (lead >= 0
+                    && (effect_first[sched_effect] < host_cycles
+                        || (host_effect >= 0 && effect_first[host_effect] >= effect_first[sched_effect]))) begin
+                    $display("FAIL meet %h %h lead %0d: scheduled write in cycle %0d, host effect %0d, ack %0d, expected the host access first",
+                             host_address, sched_address, lead, effect_first[sched_effect],
+                             host_effect >= 0 ? effect_first[host_effect] : -1, host_cycles);
+                    errors = errors + 1;
+                end
             end
         end
     endtask
@@ -589,60 +765,218 @@ module tb_core_regs;
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Pair sweep
+    // -----------------------------------------------------------------------
+    // Scheduled kinds: 0 step arm, 1 ramp arm, 2 map arm, 3 REWRITE, all on
+    // AB output lane 5 or the AB map. Host kinds: 0 step arm, 1 ramp arm,
+    // 2 map arm, 3 read, 4 REWRITE, 5 aux access, on AB output lane 6, the
+    // BA map, a read of lane 5 REWRITE and the AB scheduler block. No pair
+    // shares a lane block or a map, so no drop hides a wait.
+    function automatic [15:0] sched_address_of(input integer kind);
+        case (kind)
+            0, 1:    sched_address_of = 16'h155C;
+            2:       sched_address_of = 16'h1008;
+            default: sched_address_of = 16'h1560;
+        endcase
+    endfunction
+
+    function automatic [15:0] host_address_of(input integer kind);
+        case (kind)
+            0, 1:    host_address_of = 16'h159C;
+            2:       host_address_of = 16'h2008;
+            3:       host_address_of = 16'h1560;
+            4:       host_address_of = 16'h15A0;
+            default: host_address_of = 16'h4800;
+        endcase
+    endfunction
+
+    function automatic [31:0] arm_value(input integer kind, input integer order);
+        case (kind)
+            0, 2:    arm_value = 32'h0000_0001;
+            1:       arm_value = 32'h0000_0002;
+            default: arm_value = {23'd0, 1'b1, 8'(order)};
+        endcase
+    endfunction
+
+    function automatic integer host_most(input integer kind);
+        case (kind)
+            0, 1:    host_most = ARM_MOST;
+            2:       host_most = MAP_MOST;
+            default: host_most = PLAIN_MOST;
+        endcase
+    endfunction
+
+    integer host_kind_longest [0:5];
+
+    task automatic sweep_pairs(inout integer order);
+        integer sched_kind, host_kind, lead, aux_cycles, timeout_cycles;
+        reg [31:0] host_value, sched_value;
+        reg [8:0]  lane_five;
+        reg [15:0] block;
+        begin
+            for (host_kind = 0; host_kind < 6; host_kind = host_kind + 1)
+                host_kind_longest[host_kind] = 0;
+
+            // quiet unit status and valid arm values on the lanes met
+            step_pending = 16'd0;
+            ramp_pending = 16'd0;
+            ramp_running = 16'd0;
+            xbar_status  = 22'd0;
+            lane_src     = {2{24'o76543210}};
+            out_delay    = 256'd0;
+            out_offset   = 320'd0;
+            write(16'h1004, 32'h7654_3210);
+            write(16'h2004, 32'h7654_3210);
+            for (block = 16'h1540; block <= 16'h1580; block = block + 16'h40) begin
+                write(block + 16'h08, 32'd66);
+                write(block + 16'h0C, 32'd200);
+                write(block + 16'h10, 32'd66);
+                write(block + 16'h14, 32'd66);
+                write(block + 16'h18, 32'd200);
+            end
+
+            // each host kind alone, in its listed cycles
+            for (host_kind = 0; host_kind < 5; host_kind = host_kind + 1) begin
+                order = order + 1;
+                meet(host_kind != 3, host_address_of(host_kind), arm_value(host_kind, order), 16'd0, 32'd0,
+                     0, 1'b0, 1'b0, host_most(host_kind) - MEET_EXTRA, 1'b1);
+            end
+
+            // aux answers up to the longest delay, the longest taken as reference
+            for (aux_delay = 1; aux_delay <= AUX_LONGEST; aux_delay = aux_delay + 1) begin
+                meet(1'b0, 16'h4800 + 16'(4 * aux_delay), 32'd0, 16'd0, 32'd0, 0, 1'b0, 1'b0, HOST_BOUND, 1'b0);
+                if (read_value !== {~(16'h4800 + 16'(4 * aux_delay)), 16'h4800 + 16'(4 * aux_delay)}) begin
+                    $display("FAIL aux read after %0d cycles: %h", aux_delay, read_value);
+                    errors = errors + 1;
+                end
+            end
+            aux_delay  = AUX_LONGEST;
+            meet(1'b0, host_address_of(5), 32'd0, 16'd0, 32'd0, 0, 1'b0, 1'b0, HOST_BOUND, 1'b0);
+            aux_cycles = host_cycles;
+
+            // every pair at every lead
+            for (sched_kind = 0; sched_kind < 4; sched_kind = sched_kind + 1)
+                for (host_kind = 0; host_kind < 6; host_kind = host_kind + 1)
+                    for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
+                        order       = order + 1;
+                        host_value  = arm_value(host_kind, order);
+                        sched_value = arm_value(sched_kind, order + 128);
+                        lane_five   = {rewrite_enable[5], rewrite_lane[40 +: 8]};
+                        meet(host_kind != 3 && host_kind != 5, host_address_of(host_kind), host_value,
+                             sched_address_of(sched_kind), sched_value, lead, 1'b0, 1'b0,
+                             host_kind == 5 ? aux_cycles : host_most(host_kind), host_kind == 5);
+                        if (host_kind == 3 && read_value !== {23'd0, sched_kind == 3 && lead < 0
+                                                              ? sched_value[8:0] : lane_five}) begin
+                            $display("FAIL meet 1560 %h lead %0d: read %h, REWRITE before %h",
+                                     sched_address_of(sched_kind), lead, read_value, lane_five);
+                            errors = errors + 1;
+                        end
+                        if (host_kind == 5 && read_value !== {~host_address_of(5), host_address_of(5)}) begin
+                            $display("FAIL meet 4800 %h lead %0d: aux read %h",
+                                     sched_address_of(sched_kind), lead, read_value);
+                            errors = errors + 1;
+                        end
+                        if (host_cycles > host_kind_longest[host_kind])
+                            host_kind_longest[host_kind] = host_cycles;
+                    end
+
+            // an aux unit that never answers, with and without a meeting
+            aux_delay = 0;
+            meet(1'b1, 16'h4804, 32'h0000_00A5, 16'd0, 32'd0, 0, 1'b0, 1'b1, HOST_BOUND, 1'b0);
+            timeout_cycles = host_cycles;
+            for (sched_kind = 0; sched_kind < 4; sched_kind = sched_kind + 1)
+                for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
+                    order = order + 1;
+                    meet(1'b1, 16'h4804, 32'h0000_00A5, sched_address_of(sched_kind),
+                         arm_value(sched_kind, order), lead, 1'b0, 1'b1, timeout_cycles, 1'b1);
+                end
+
+            $display("longest host answer at the core ports: step arm %0d, ramp arm %0d, map arm %0d, read %0d, write %0d, aux %0d cycles (bound %0d)",
+                     host_kind_longest[0] + BOUNDARY, host_kind_longest[1] + BOUNDARY,
+                     host_kind_longest[2] + BOUNDARY, host_kind_longest[3] + BOUNDARY,
+                     host_kind_longest[4] + BOUNDARY, host_kind_longest[5] + BOUNDARY, PORT_BOUND);
+            $display("aux access %0d cycles at the core ports with an answer after %0d, time-out %0d",
+                     aux_cycles + BOUNDARY, AUX_LONGEST, timeout_cycles + BOUNDARY);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Drops and the order of writes
+    // -----------------------------------------------------------------------
     task automatic sweep_meetings;
         integer lead, order;
         reg [8:0] host_value, sched_value;
         begin
             order = 0;
+            sweep_pairs(order);
 
-            // same register: only lead 1 drops, otherwise arrival order
+            // same register: a drop at lead 1, otherwise arrival order with
+            // the host request first in a shared cycle
             for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
                 order       = order + 1;
                 host_value  = {1'b1, 8'(4 * order)};
                 sched_value = {1'b1, 8'(4 * order + 1)};
-                meet(16'h1560, {23'd0, host_value}, 16'h1560, {23'd0, sched_value}, lead, lead == 1);
-                if (lead <= 0)
+                meet(1'b1, 16'h1560, {23'd0, host_value}, 16'h1560, {23'd0, sched_value},
+                     lead, lead == 1, 1'b0, PLAIN_MOST, 1'b0);
+                if (lead < 0)
                     expect_rewrites("same register", lead, 2, {4'd5, sched_value}, {4'd5, host_value});
                 else if (lead == 1)
                     expect_rewrites("same register", lead, 1, {4'd5, host_value}, 13'd0);
                 else
                     expect_rewrites("same register", lead, 2, {4'd5, host_value}, {4'd5, sched_value});
-                expect_read(16'h1560, {23'd0, lead <= 1 ? host_value : sched_value});
+                expect_read(16'h1560, {23'd0, lead < 0 || lead == 1 ? host_value : sched_value});
             end
 
-            // another output lane: never dropped, a write of its cycle goes second
+            // another output lane: never dropped
             for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
                 order       = order + 1;
                 host_value  = {1'b1, 8'(4 * order + 2)};
                 sched_value = {1'b1, 8'(4 * order + 3)};
-                meet(16'h15A0, {23'd0, host_value}, 16'h1560, {23'd0, sched_value}, lead, 1'b0);
-                if (lead <= 0)
+                meet(1'b1, 16'h15A0, {23'd0, host_value}, 16'h1560, {23'd0, sched_value},
+                     lead, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
+                if (lead < 0)
                     expect_rewrites("other lane", lead, 2, {4'd5, sched_value}, {4'd6, host_value});
                 else
                     expect_rewrites("other lane", lead, 2, {4'd6, host_value}, {4'd5, sched_value});
             end
 
+            // one lane block or one map on both sides: a drop at lead 1
+            for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
+                order = order + 1;
+                meet(1'b1, 16'h155C, 32'h0000_0001, 16'h1560, {23'd0, 1'b1, 8'(order)},
+                     lead, lead == 1, 1'b0, ARM_MOST, 1'b0);
+                meet(1'b1, 16'h155C, 32'h0000_0002, 16'h1560, {23'd0, 1'b0, 8'(order)},
+                     lead, lead == 1, 1'b0, ARM_MOST, 1'b0);
+                meet(1'b1, 16'h1560, {23'd0, 1'b1, 8'(order)}, 16'h155C, 32'h0000_0001,
+                     lead, lead == 1, 1'b0, PLAIN_MOST, 1'b0);
+                meet(1'b1, 16'h1560, {23'd0, 1'b0, 8'(order)}, 16'h155C, 32'h0000_0002,
+                     lead, lead == 1, 1'b0, PLAIN_MOST, 1'b0);
+                meet(1'b1, 16'h1004, 32'h7654_3210, 16'h1008, 32'h0000_0001,
+                     lead, lead == 1, 1'b0, PLAIN_MOST, 1'b0);
+            end
+            meet(1'b1, 16'h155C, 32'h0000_0002, 16'h155C, 32'h0000_0001, 1, 1'b1, 1'b0, ARM_MOST, 1'b0);
+            meet(1'b1, 16'h155C, 32'h0000_0001, 16'h155C, 32'h0000_0002, 1, 1'b1, 1'b0, ARM_MOST, 1'b0);
+            meet(1'b1, 16'h1008, 32'h0000_0001, 16'h1008, 32'h0000_0001, 1, 1'b1, 1'b0, MAP_MOST, 1'b0);
+
             // the rest of the rule in the cycle of the host write
             order       = order + 1;
             sched_value = {1'b1, 8'(4 * order)};
-            meet(16'h156C, 32'h0000_0007, 16'h1560, {23'd0, sched_value}, 1, 1'b1);
+            meet(1'b1, 16'h156C, 32'h0000_0007, 16'h1560, {23'd0, sched_value}, 1, 1'b1, 1'b0, PLAIN_MOST, 1'b0);
             expect_rewrites("same lane block", 1, 0, 13'd0, 13'd0);
-            meet(16'h2560, {23'd0, sched_value}, 16'h1560, {23'd0, sched_value}, 1, 1'b0);
+            meet(1'b1, 16'h2560, {23'd0, sched_value}, 16'h1560, {23'd0, sched_value}, 1, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
             expect_rewrites("other direction", 1, 2, {4'd13, sched_value}, {4'd5, sched_value});
-            meet(16'h1008, 32'h0000_000E, 16'h1004, 32'h7654_3201, 1, 1'b1);
-            meet(16'h1004, 32'h7654_3012, 16'h1004, 32'h7654_3201, 1, 1'b1);
+            meet(1'b1, 16'h1008, 32'h0000_000E, 16'h1004, 32'h7654_3201, 1, 1'b1, 1'b0, PLAIN_MOST, 1'b0);
+            meet(1'b1, 16'h1004, 32'h7654_3012, 16'h1004, 32'h7654_3201, 1, 1'b1, 1'b0, PLAIN_MOST, 1'b0);
             expect_read(16'h1004, 32'h7654_3012);
-            meet(16'h1000, 32'h0000_0000, 16'h1004, 32'h7654_3201, 1, 1'b0);
-            meet(16'h100C, 32'h0000_0000, 16'h1004, 32'h7654_3210, 1, 1'b0);
+            meet(1'b1, 16'h1000, 32'h0000_0000, 16'h1004, 32'h7654_3201, 1, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
+            meet(1'b1, 16'h100C, 32'h0000_0000, 16'h1004, 32'h7654_3210, 1, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
             expect_read(16'h1004, 32'h7654_3210);
-            meet(16'h2004, 32'h7654_3201, 16'h1004, 32'h7654_3201, 1, 1'b0);
-            meet(16'h1148, 32'h0000_0000, 16'h1144, 32'h0000_0000, 1, 1'b0);
+            meet(1'b1, 16'h2004, 32'h7654_3201, 16'h1004, 32'h7654_3201, 1, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
+            meet(1'b1, 16'h1148, 32'h0000_0000, 16'h1144, 32'h0000_0000, 1, 1'b0, 1'b0, PLAIN_MOST, 1'b0);
 
-            // arming writes on both sides, for the longest host wait
-            for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1)
-                meet(16'h159C, 32'h0000_0001, 16'h155C, 32'h0000_0001, lead, 1'b0);
-            $display("meetings %0d, scheduled writes dropped %0d, longest host write %0d cycles",
-                     meetings, meeting_drops, host_longest);
+            $display("meetings %0d, scheduled writes dropped %0d, longest host answer %0d cycles at the core ports",
+                     meetings, meeting_drops, host_longest + BOUNDARY);
         end
     endtask
 
@@ -686,6 +1020,8 @@ module tb_core_regs;
         sched_req = 1'b0;
         sched_addr = 16'd0;
         sched_wdata = 32'd0;
+        aux_delay = 0;
+        aux_requests = 0;
         sched_answers = 0;
         sched_drops = 0;
         rewrites = 0;
