@@ -224,6 +224,13 @@ module tb_core_regs;
     // -----------------------------------------------------------------------
     // Bus access
     // -----------------------------------------------------------------------
+    // The core top registers reg_req once ahead of core_regs and drives
+    // reg_ack straight from it, so the 16 cycles of the register port are 15
+    // here.
+    localparam integer PORT_BOUND = 16;
+    localparam integer BOUNDARY   = 1;
+    localparam integer HOST_BOUND = PORT_BOUND - BOUNDARY;
+
     reg [31:0] read_value;
     reg        read_err;
 
@@ -242,8 +249,7 @@ module tb_core_regs;
                 @(negedge clk);
                 wait_cycles = wait_cycles + 1;
             end
-            // two boundary registers in the core top add to this
-            if (!ack || wait_cycles > 14) begin
+            if (!ack || wait_cycles > HOST_BOUND) begin
                 $display("FAIL access %h: ack after %0d cycles", address, wait_cycles);
                 errors = errors + 1;
             end
@@ -554,16 +560,10 @@ module tb_core_regs;
     // The scheduled write arrives lead cycles after the host request, or
     // before it when lead is negative. An idle sequencer applies a host write
     // in the cycle after its request, so lead = 1 is the one arrival in the
-    // cycle of the host write.
-    //
-    // The core top registers reg_req once ahead of core_regs and drives
-    // reg_ack straight from it, so the 16 cycles of the register port are 15
-    // here. CYCLES_* are the listed cycles at the core ports.
+    // cycle of the host write. CYCLES_* are the listed cycles at the core
+    // ports.
     localparam integer LEAD_FIRST   = -12;
     localparam integer LEAD_LAST    = 12;
-    localparam integer PORT_BOUND   = 16;
-    localparam integer BOUNDARY     = 1;
-    localparam integer HOST_BOUND   = PORT_BOUND - BOUNDARY;
     localparam integer MEET_EXTRA   = 6;
     localparam integer CYCLES_PLAIN = 5;
     localparam integer CYCLES_MAP   = 6;
