@@ -577,7 +577,12 @@ module tb_core_regs;
     localparam integer EFFECTS    = 51;
     localparam integer EFFECT_AUX = 50;
 
+    // cycle of an answer or effect that did not come, below every lead
+    localparam integer NEVER      = -1000;
+
     integer     host_cycles;
+    integer     sched_cycles;
+    integer     sched_effect_cycle;
     integer     host_longest;
     integer     meetings;
     integer     meeting_drops;
@@ -615,19 +620,20 @@ module tb_core_regs;
         end
     endtask
 
-    // One host access against one scheduled write; sched_address 0 sends
-    // none. The host answer must come within most cycles, or in exactly most
-    // when exactly is set.
+    // One host access against one scheduled write; host_address 0 or
+    // sched_address 0 sends none. The host answer must come within most
+    // cycles, or in exactly most when exactly is set.
     task automatic meet(input reg host_write, input [15:0] host_address, input [31:0] host_value,
                         input [15:0] sched_address, input [31:0] sched_value,
                         input integer lead, input reg dropped, input reg host_err,
                         input integer most, input reg exactly);
-        integer c, n, t, host_effect, sched_effect, sent;
+        integer c, n, t, host_effect, sched_effect, sent, host_sent;
         integer answers_before, drops_before, arms_before, aux_before, arms_expected;
         begin
             repeat (20) @(negedge clk);
             sent         = sched_address != 16'd0;
-            host_effect  = effect_of(host_write, host_address, host_value);
+            host_sent    = host_address != 16'd0;
+            host_effect  = host_sent ? effect_of(host_write, host_address, host_value) : -1;
             sched_effect = sent ? effect_of(1'b1, sched_address, sched_value) : -1;
             for (n = 0; n < EFFECTS; n = n + 1) begin
                 effect_first[n] = 0;
@@ -641,13 +647,14 @@ module tb_core_regs;
             aux_before     = aux_requests;
             rewrites       = 0;
             host_cycles    = -1;
+            sched_cycles   = NEVER;
             read_err       = 1'b0;
             read_value     = 32'd0;
             aux_seen       = 49'd0;
 
             // drive both sides, then note every answer and effect
             for (c = lead < 0 ? lead : 0; c <= 40; c = c + 1) begin
-                req         = c == 0;
+                req         = host_sent && c == 0;
                 we          = host_write;
                 addr        = host_address;
                 wdata       = host_value;
@@ -661,6 +668,8 @@ module tb_core_regs;
                     read_err    = err;
                     read_value  = rdata;
                 end
+                if ((sched_done || sched_lost) && sched_cycles == NEVER)
+                    sched_cycles = t;
                 for (n = 0; n < 16; n = n + 1) begin
                     if (arm_step[n])
                         note_effect(n, t);
@@ -686,10 +695,17 @@ module tb_core_regs;
             meeting_drops = meeting_drops + sched_drops - drops_before;
             if (host_cycles > host_longest)
                 host_longest = host_cycles;
+            sched_effect_cycle = sched_effect >= 0 && effect_count[sched_effect] > 0
+                               ? effect_first[sched_effect] : NEVER;
 
             // host answer
-            if (host_cycles < 0 || host_cycles > HOST_BOUND
-                || (exactly ? host_cycles != most : host_cycles > most) || read_err !== host_err) begin
+            if (!host_sent && host_cycles >= 0) begin
+                $display("FAIL meet %h lead %0d: ack in cycle %0d without a host access",
+                         sched_address, lead, host_cycles);
+                errors = errors + 1;
+            end
+            if (host_sent && (host_cycles < 0 || host_cycles > HOST_BOUND
+                || (exactly ? host_cycles != most : host_cycles > most) || read_err !== host_err)) begin
                 $display("FAIL meet %h %h lead %0d: host ack after %0d cycles, err %b, expected %0s%0d, err %b",
                          host_address, sched_address, lead, host_cycles, read_err,
                          exactly ? "exactly " : "at most ", most, host_err);
@@ -728,11 +744,12 @@ module tb_core_regs;
                 errors = errors + 1;
             end
 
-            // order: an earlier arrival goes first, except past an aux access,
-            // which never waits; any later one after the host answer
+            // order against a core register access: an earlier arrival goes
+            // first, a later one after the host answer
             if (sent && !dropped && sched_effect >= 0 && sched_effect != host_effect && host_cycles >= 0
-                && effect_count[sched_effect] == 1 && (host_effect < 0 || effect_count[host_effect] == 1)) begin
-                if (lead < 0 && host_effect != EFFECT_AUX
+                && host_effect != EFFECT_AUX && effect_count[sched_effect] == 1
+                && (host_effect < 0 || effect_count[host_effect] == 1)) begin
+                if (lead < 0
                     && (effect_first[sched_effect] >= host_cycles
                         || (host_effect >= 0 && effect_first[sched_effect] >= effect_first[host_effect]))) begin
                     $display("FAIL meet %h %h lead %0d: scheduled write in cycle %0d, host effect %0d, ack %0d, expected the scheduled write first",
@@ -748,6 +765,34 @@ module tb_core_regs;
                              host_effect >= 0 ? effect_first[host_effect] : -1, host_cycles);
                     errors = errors + 1;
                 end
+            end
+        end
+    endtask
+
+    // A host aux access against one scheduled write. The aux access must be
+    // answered in exactly most cycles, and the scheduled write must take
+    // effect and be done in exactly the cycles of the same write sent alone
+    // at the same lead. The write alone goes first with alone_value, so that
+    // a REWRITE changes in both runs.
+    integer aux_meetings;
+
+    task automatic meet_aux(input reg host_write, input [15:0] host_address, input [31:0] host_value,
+                            input [15:0] sched_address, input [31:0] alone_value, input [31:0] sched_value,
+                            input integer lead, input reg host_err, input integer most);
+        integer alone_effect, alone_cycles;
+        begin
+            meet(1'b0, 16'd0, 32'd0, sched_address, alone_value, lead, 1'b0, 1'b0, 0, 1'b0);
+            alone_effect = sched_effect_cycle;
+            alone_cycles = sched_cycles;
+            meet(host_write, host_address, host_value, sched_address, sched_value, lead, 1'b0, host_err,
+                 most, 1'b1);
+            aux_meetings = aux_meetings + 1;
+            if (alone_effect == NEVER || alone_cycles == NEVER || sched_effect_cycle != alone_effect
+                || sched_cycles != alone_cycles) begin
+                $display("FAIL meet %h %h lead %0d: scheduled write in cycle %0d, done in %0d, alone in %0d and %0d",
+                         host_address, sched_address, lead, sched_effect_cycle, sched_cycles,
+                         alone_effect, alone_cycles);
+                errors = errors + 1;
             end
         end
     endtask
@@ -863,9 +908,14 @@ module tb_core_regs;
                         host_value  = arm_value(host_kind, order);
                         sched_value = arm_value(sched_kind, order + 128);
                         lane_five   = {rewrite_enable[5], rewrite_lane[40 +: 8]};
-                        meet(host_kind != 3 && host_kind != 5, host_address_of(host_kind), host_value,
-                             sched_address_of(sched_kind), sched_value, lead, 1'b0, 1'b0,
-                             host_kind == 5 ? aux_cycles : host_most(host_kind), host_kind == 5);
+                        if (host_kind == 5) begin
+                            order = order + 1;
+                            meet_aux(1'b0, host_address_of(5), host_value, sched_address_of(sched_kind),
+                                     sched_value, arm_value(sched_kind, order + 128), lead, 1'b0, aux_cycles);
+                        end else
+                            meet(host_kind != 3, host_address_of(host_kind), host_value,
+                                 sched_address_of(sched_kind), sched_value, lead, 1'b0, 1'b0,
+                                 host_most(host_kind), 1'b0);
                         if (host_kind == 3 && read_value !== {23'd0, sched_kind == 3 && lead < 0
                                                               ? sched_value[8:0] : lane_five}) begin
                             $display("FAIL meet 1560 %h lead %0d: read %h, REWRITE before %h",
@@ -887,17 +937,18 @@ module tb_core_regs;
             timeout_cycles = host_cycles;
             for (sched_kind = 0; sched_kind < 4; sched_kind = sched_kind + 1)
                 for (lead = LEAD_FIRST; lead <= LEAD_LAST; lead = lead + 1) begin
-                    order = order + 1;
-                    meet(1'b1, 16'h4804, 32'h0000_00A5, sched_address_of(sched_kind),
-                         arm_value(sched_kind, order), lead, 1'b0, 1'b1, timeout_cycles, 1'b1);
+                    order = order + 2;
+                    meet_aux(1'b1, 16'h4804, 32'h0000_00A5, sched_address_of(sched_kind),
+                             arm_value(sched_kind, order - 1), arm_value(sched_kind, order), lead, 1'b1,
+                             timeout_cycles);
                 end
 
             $display("longest host answer at the core ports: step arm %0d, ramp arm %0d, map arm %0d, read %0d, write %0d, aux %0d cycles (bound %0d)",
                      host_kind_longest[0] + BOUNDARY, host_kind_longest[1] + BOUNDARY,
                      host_kind_longest[2] + BOUNDARY, host_kind_longest[3] + BOUNDARY,
                      host_kind_longest[4] + BOUNDARY, host_kind_longest[5] + BOUNDARY, PORT_BOUND);
-            $display("aux access %0d cycles at the core ports with an answer after %0d, time-out %0d",
-                     aux_cycles + BOUNDARY, AUX_LONGEST, timeout_cycles + BOUNDARY);
+            $display("aux access %0d cycles at the core ports with an answer after %0d, time-out %0d, %0d aux meetings",
+                     aux_cycles + BOUNDARY, AUX_LONGEST, timeout_cycles + BOUNDARY, aux_meetings);
         end
     endtask
 
@@ -1028,6 +1079,7 @@ module tb_core_regs;
         rewrite_last = 144'd0;
         host_longest = 0;
         meetings = 0;
+        aux_meetings = 0;
         meeting_drops = 0;
         xbar_arms[0] = 0;
         xbar_arms[1] = 0;
