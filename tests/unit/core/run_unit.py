@@ -139,6 +139,11 @@ MUTATIONS = [
      "aux_launch <= host_aux;",
      "aux_launch <= host_aux || (aux_launch && !free);",
      ["tb_core_regs"]),
+    ("aux-holds", "rtl/core/core_regs.v",
+     "wire        free        = state == S_IDLE || state == S_ANSWER || (state == S_ARM && access_sched);",
+     "wire        free        = !aux_launch && !aux_busy"
+     " && (state == S_IDLE || state == S_ANSWER || (state == S_ARM && access_sched));",
+     ["tb_core_regs"]),
     ("read-lead", "rtl/core/core_direction.v",
      "parameter READ_LEAD  = 9,", "parameter READ_LEAD  = 10,",
      ["tb_core_direction"]),
