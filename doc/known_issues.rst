@@ -25,10 +25,10 @@ The targets below are not met.
      - About 46,000 LUT and 124 EBR for the passthrough image (the
        customer's estimate)
      - Not met for the LUT figure. The passthrough image with both capture
-       units and the statistics unit synthesizes to 53,965 LUT4 positions
-       and 113 EBR and packs to 57,063 TRELLIS_COMB (68 %), so the 70 %
+       units and the statistics unit synthesizes to 53,946 LUT4 positions
+       and 113 EBR and packs to 57,044 TRELLIS_COMB (68 %), so the 70 %
        limit (58,500) that the die crossing at 100 MHz needs is met
-       (runs/passthrough_seed1.md, commit 5c5187d). The units furthest above
+       (runs/passthrough_seed1.md, commit 29eef2a). The units furthest above
        their estimates are the crossbar (5,034 positions against 2,400, with
        the eight switch watchers per direction not yet shared), the skew
        rings (15,254 against 12,800, with a 760-position shifter per
@@ -260,8 +260,8 @@ test, and are not fixed.
        (about 110 lines, the largest pair in the duplicates listing of this
        change), so that nextpnr can run it without the repository's scripts.
    * - K-53
-     - rxb_sclk keeps the least margin of all clocks: 127.28 to 133.17 MHz
-       against 125 on the nine runs of commit 5c5187d (Run Log, section 26).
+     - rxb_sclk keeps the least margin of all clocks: 127.45 to 131.23 MHz
+       against 125 on the nine runs of commit 29eef2a (Run Log, section 27).
        The path is the block-end compare of a lane receiver, a carry chain
        and three LUT levels on shell sites that the shell lock fixes, so every
        image inherits its placement. The transmit time base's load path,
@@ -287,8 +287,8 @@ test, and are not fixed.
        times only maximum delays, and a global clock net used as data shows
        0 ns.
    * - K-56
-     - Lines the top-level testbench never reaches (97.2 % covered,
-       runs/coverage.md, commit 5c5187d): the supervisor's exits from its
+     - Lines the top-level testbench never reaches (97.1 % covered,
+       runs/coverage.md, commit 29eef2a): the supervisor's exits from its
        interim states (a transmit reset while moving to the local reference
        or in fallback, lock or input loss in the wait states, a late-lock
        retry), shell register accesses while the core is in reset or
@@ -296,8 +296,9 @@ test, and are not fixed.
        stop or resync, a manual trigger while armed and the pairing error, a
        step or ramp abort, a map dropped because a switch lost its source, a
        map armed while another is pending, and the scheduler's flag clear,
-       refused start, ignored write, override clear and position read. Only
-       line coverage is measured.
+       refused start, ignored write, override clear and position read, and
+       the generator's SKEW_COUNT and MARKER_POS reads. Only line coverage
+       is measured.
    * - K-57
      - The four-state run (runs/fourstate.md) watches only the output pins
        and the USB data enable, with idle input without markers and no
@@ -390,6 +391,34 @@ test, and are not fixed.
      - The shelltx restart sweep runs in Icarus only. Under Verilator 5.046 it
        prints its PASS line and then aborts after $finish with "Missed a time
        slot", so it is not part of shelltx-verilator.
+   * - K-74
+     - The meeting sweep of tb_core_regs holds the unit status at zero and
+       the maps at the identity, so refusals that depend on the units (map
+       busy, step pending) never occur in a meeting. Each meeting has one
+       scheduled write, always of direction AB, and the scheduler's give-up
+       and the choice between directions are not part of it. The time-out of
+       an aux unit that never answers (status 2, 12 cycles at the core ports)
+       is stated nowhere, and no image has an aux address that goes
+       unanswered. The mutant sched-first also loses the host request of the
+       same cycle, so it is caught only by the lead 0 cases. The aux checks
+       run at the core_regs ports, not through the aux decode of the core
+       tops, and the count of meetings that the testbench prints includes
+       the runs of a host access or a scheduled write alone.
+   * - K-76
+     - A comment in rtl/core/core_fallback.v says that the fallback core
+       answers in the same three cycles as the passthrough core. The
+       passthrough core answers an unmapped address in 4 cycles at the core
+       ports and the fallback core in 3 (Interface Specification, section
+       3.4), as the table gives. The comment was left unchanged so that the
+       sources of the release run stay as placed.
+   * - K-75
+     - core_clk keeps 0.054 ns of slack on generator seed 1 and 0.068 ns on
+       generator seed 3 of commit 29eef2a (ring lane control gap_ahead, and
+       the reset copy of the core registers into xbar_clear), while the same
+       paths reached 109.34 and 112.75 MHz on those seeds of commit 5c5187d.
+       Over the nine runs of the release core_clk spans 100.54 to 118.76
+       MHz, so a change of the core can miss on some seeds without a change
+       of these paths.
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.
@@ -415,12 +444,12 @@ The parts below are specified but not built.
 1.4 Release Runs
 --------------------------------------------------------------------------------
 
-The release runs below were made from clean exports of commit 5c5187d.
+The release runs below were made from clean exports of commit 29eef2a.
 
 * The passthrough image on seeds 1 to 4, the generator image on seeds 1 to 4
   and the fallback image on seed 1, all with the shell and route locks:
-  every clock met on all nine, core_clk 102.34 MHz on the run of record
-  (Run Log, section 26).
+  every clock met on all nine, core_clk 102.24 MHz on the run of record
+  (Run Log, section 27).
 * The time-base check and the routed bounds of every clock-domain crossing
   (scripts/check_crossings.py) on all nine runs: every crossing listed and
   within its bound.
@@ -428,7 +457,7 @@ The release runs below were made from clean exports of commit 5c5187d.
   seed 1, with its layout check.
 * The long scenarios of the top-level testbench (make tb-full, 35 and 1
   passed) and the four-state run in Icarus after reset (runs/fourstate.md).
-* Line coverage of the top-level testbench: 97.2 % over 46 scenarios
+* Line coverage of the top-level testbench: 97.1 % over 46 scenarios
   (runs/coverage.md).
 
 The release runs below are not complete. The generator seeds 2 to 4 ran in

@@ -50,7 +50,7 @@ were registered a cycle ahead. core_regs reached 102.9 to 106.0 MHz at commit
 by the counter RAM output through the scan adder back into the RAM. The
 crossbar control had no run of its own, and its full-image path was 12.5 ns.
 
-## 3 Units changed by the mends of commit 5c5187d
+## 4 Units changed by the mends of commit 5c5187d
 
 The ring engine (index move forwarded to a second read right behind its first
 read, adoption at the word's last input position, per-lane phase compare in
@@ -70,3 +70,23 @@ the reader's P3 to P4 step, the lane control's gap_ahead and P6 to
 second_region. With the two mends alone and the writer unchanged, seed 1 had
 reached 131.30 MHz, limited by the held-phase compare into its enable, which
 the per-lane compare removes.
+
+## 5 core_regs after the meeting mend
+
+core_regs of commit 29eef2a (a host request ahead of a scheduled write of the
+same cycle, a scheduled arm that frees the sequencer in S_ARM, and aux
+accesses outside the sequencer) was placed and routed alone with
+`make core-regs-ooc`, same target and settings, three seeds side by side.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | FF | Result |
+|------|--------|--------|--------|--------------|----|--------|
+| core_regs | 134.95 | 148.21 | 152.42 | 2,237 | 2,967 | met |
+
+    seed_1          134.95     0   2237   2967  access_addr_TRELLIS_FF_Q_2 -> file.0.0
+    seed_2          148.21     0   2237   2967  access_addr_TRELLIS_FF_Q_5 -> sched_pending_TRELLIS_FF_Q
+    ooc: PASS, 3 runs at 133.0 MHz or more
+
+Seed 1 clears 133 MHz by 1.95 MHz. Its path is the step and ramp arm's read
+address (access address decode, the add of the read count and the RAM
+address mux, 5.18 ns of its 7.41 ns in routing), which the mend does not
+change. On commit 5c5187d the same unit reached 150.11 MHz or more.

@@ -2,7 +2,7 @@
 
 ## 1 Run
 
-The run was made on commit 5c5187d, using Verilator 5.046 on 3 cores:
+The run was made on commit 29eef2a, using Verilator 5.046 on 3 cores:
 
     make BUILD=<build folder> tb-coverage
 
@@ -45,8 +45,8 @@ The merged coverage of every counted RTL file is listed below.
 | rtl/core/core_fallback.v | 11 | 11 | 100.0 % |
 | rtl/core/core_generator.v | 16 | 16 | 100.0 % |
 | rtl/core/core_passthrough.v | 15 | 15 | 100.0 % |
-| rtl/core/core_regs.v | 439 | 429 | 97.7 % |
-| rtl/core/gen_skew.v | 69 | 69 | 100.0 % |
+| rtl/core/core_regs.v | 444 | 434 | 97.7 % |
+| rtl/core/gen_skew.v | 69 | 67 | 97.1 % |
 | rtl/core/gen_source.v | 71 | 71 | 100.0 % |
 | rtl/core/marker_engine_out.v | 241 | 238 | 98.8 % |
 | rtl/core/marker_in.v | 101 | 101 | 100.0 % |
@@ -77,9 +77,9 @@ The merged coverage of every counted RTL file is listed below.
 | rtl/shell/tx_direction.v | 7 | 7 | 100.0 % |
 | rtl/shell/tx_timebase.v | 93 | 93 | 100.0 % |
 | rtl/shell/tx_word_fifo.v | 43 | 43 | 100.0 % |
-| Total | 3,524 | 3,424 | 97.2 % |
+| Total | 3,529 | 3,427 | 97.1 % |
 
-The total of 97.2 % meets the target of 90 %. No line was excluded from the count.
+The total of 97.1 % meets the target of 90 %. No line was excluded from the count.
 
 ## 4 Lowest Coverage
 
@@ -113,6 +113,10 @@ pending, so `busy_refused` is never set.
 no start is refused and no write is ignored while the table runs, the override counter is
 never cleared by a write, the position register is never read, and the upper word of a
 counter is never read without its lower word first.
+
+**rtl/core/gen_skew.v (97.1 %, 2 lines).** The generator scenarios read SKEW but never
+SKEW_COUNT or MARKER_POS. On commit 5c5187d the two lines counted as covered only because the
+aux address then followed every register access.
 
 **rtl/core/core_regs.v (97.7 %, 10 lines).** A change abort is never written, the auxiliary
 read error is never returned, and the clear-on-write of the fill and marker tallies and of

@@ -1,12 +1,13 @@
 # Run record: fallback_top, seed 1
 
-This record comes from `make images-pnr-fallback_top SEED=1` on a clean export
-of commit 5c5187d (build ID 5c5187d8), placed with the shell and route locks
-(Run Log, section 26).
+This record comes from `make images-pnr-fallback_top SEED=1` on a clean
+export of commit 29eef2a (build ID 29eef2a8), placed with the shell and route
+locks written from the unlocked build of commit 782470d (Run Log, section 24),
+one of nine runs of the release run of that commit (Run Log, section 27).
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (570685 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (571031 bytes).
 
 ## Tools and options
 
@@ -17,7 +18,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 1 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 177 s |
+| place and route time | 149 s |
 
 ## Timing
 
@@ -25,12 +26,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 121.11 | met |
+| `core_clk` | 100.00 | 119.60 | met |
 | `usb_clk` | 60.00 | 137.67 | met |
-| `shell.rxa_sclk` | 125.00 | 146.61 | met |
-| `shell.rxb_sclk` | 125.00 | 129.15 | met |
-| `shell.txa_sclk` | 125.00 | 171.91 | met |
-| `shell.txb_sclk` | 125.00 | 156.32 | met |
+| `shell.rxa_sclk` | 125.00 | 152.28 | met |
+| `shell.rxb_sclk` | 125.00 | 131.20 | met |
+| `shell.txa_sclk` | 125.00 | 160.69 | met |
+| `shell.txb_sclk` | 125.00 | 156.67 | met |
 
 ## Hold
 
@@ -61,7 +62,7 @@ Result of the crossing check against the Clock and Reset Plan, section 6.2, and 
 | Check | Result | Output |
 |---|---|---|
 | Clock-domain crossings | PASS | runs/fallback_seed1_crossings.txt |
-| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.743 ns, so 121.11 MHz | runs/fallback_seed1_core_paths.txt |
+| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.639 ns, so 119.60 MHz | runs/fallback_seed1_core_paths.txt |
 
 ## Utilisation
 

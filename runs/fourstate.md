@@ -102,9 +102,9 @@ runs compiled a copy with the declaration moved. The RTL now declares
 status_word and damage_word before answer, and the run compiles the RTL files
 as they are. The figures above come from those first runs, on the RTL of
 commit 4c6aaa7; the make target was run again after the move and its result
-is given in the Run Log, section 20. It passed again on the RTL of commit
-5c5187d, on all three images with its planted faults caught (Run Log, section
-26).
+is given in the Run Log, section 20. It passed again on the RTL of commits
+5c5187d and 29eef2a, on all three images with its planted faults caught (Run
+Log, sections 26 and 27).
 
 ## 5 Not checked
 

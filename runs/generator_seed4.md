@@ -1,12 +1,15 @@
 # Run record: generator_top, seed 4
 
 This record comes from `make images-pnr-generator_top SEED=4` on a clean
-export of commit 5c5187d (build ID 5c5187d8), placed with the shell and route
-locks, one of four seeds of the release run (Run Log, section 26).
+export of commit 29eef2a (build ID 29eef2a8), placed with the shell and route
+locks written from the unlocked build of commit 782470d (Run Log, section 24),
+one of nine runs of the release run of that commit (Run Log, section 27).
+It ran in its own export, because the generator image keeps its routed files
+in one folder whatever the seed.
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1397828 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1399993 bytes).
 
 ## Tools and options
 
@@ -17,7 +20,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 4 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 1647 s |
+| place and route time | 1253 s |
 
 ## Timing
 
@@ -25,12 +28,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 116.16 | met |
-| `usb_clk` | 60.00 | 137.67 | met |
-| `shell.rxa_sclk` | 125.00 | 148.57 | met |
-| `shell.rxb_sclk` | 125.00 | 128.65 | met |
-| `shell.txa_sclk` | 125.00 | 167.39 | met |
-| `shell.txb_sclk` | 125.00 | 157.80 | met |
+| `core_clk` | 100.00 | 111.21 | met |
+| `usb_clk` | 60.00 | 138.06 | met |
+| `shell.rxa_sclk` | 125.00 | 150.11 | met |
+| `shell.rxb_sclk` | 125.00 | 130.48 | met |
+| `shell.txa_sclk` | 125.00 | 164.83 | met |
+| `shell.txb_sclk` | 125.00 | 153.78 | met |
 
 ## Hold
 
@@ -45,7 +48,7 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 | ab | fall | 0.826 | 2.22 | 4.61 |
 | ab | rise | 0.768 | 2.28 | 4.55 |
 | ba | fall | 1.217 | 1.83 | 5.00 |
-| ba | rise | 0.735 | 2.31 | 4.52 |
+| ba | rise | 0.754 | 2.29 | 4.54 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
 
@@ -61,7 +64,7 @@ Result of the crossing check against the Clock and Reset Plan, section 6.2, and 
 | Check | Result | Output |
 |---|---|---|
 | Clock-domain crossings | PASS | runs/generator_seed4_crossings.txt |
-| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.391 ns, so 116.16 MHz | runs/generator_seed4_core_paths.txt |
+| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.008 ns, so 111.21 MHz | runs/generator_seed4_core_paths.txt |
 
 ## Utilisation
 
@@ -76,27 +79,27 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Lane transmitter, gearbox | 16 | 5600 | 6996 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 0 | 32 | 0 | none in this image |
 | Statistics and impairment scheduler | 1 | 4000 | 0 | 8 | 0 | none in this image |
-| Host bridge and registers | 1 | 1800 | 3163 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3144 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 3000 | - | 0 | `gen_skew` x2 `gen_source` x2 |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 52 | - | 0 | `core_generator` `generator_top` `reset_copy` x5 `shell` |
-| total |  | 46000 | 51946 | 124 | 76 |  |
+| total |  | 46000 | 51927 | 124 | 76 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 35343 | 33447 | 73 |
+| core | 35324 | 33444 | 73 |
 | shell | 16603 | 13694 | 3 |
-| total | 51946 | 47141 | 76 |
+| total | 51927 | 47138 | 76 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `generator_top` | 1 | 51946 | 76 | 51946 | 76 |
-| `core_generator` | 1 | 35343 | 73 | 35343 | 73 |
+| `generator_top` | 1 | 51927 | 76 | 51927 | 76 |
+| `core_generator` | 1 | 35324 | 73 | 35324 | 73 |
 | `core_direction` | 2 | 14718 | 36 | 29436 | 72 |
 | `ring_engine` | 2 | 9143 | 36 | 18286 | 72 |
 | `shell` | 1 | 16603 | 3 | 16603 | 3 |
@@ -107,7 +110,7 @@ Modules, each with its count and its figures per instance and in all, with the m
 | `lane_tx` | 16 | 351 | 0 | 5616 | 0 |
 | `ring_switch` | 16 | 189 | 0 | 3024 | 0 |
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
-| `core_regs` | 1 | 2196 | 1 | 2196 | 1 |
+| `core_regs` | 1 | 2177 | 1 | 2177 | 1 |
 | `gen_skew` | 2 | 1040 | 0 | 2080 | 0 |
 | `xbar_ctrl` | 2 | 976 | 0 | 1952 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
@@ -141,9 +144,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 54644 | 83640 |
+| TRELLIS_COMB | 54625 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47141 | 83640 |
+| TRELLIS_FF | 47138 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 836 | 10455 |
 

@@ -1,16 +1,14 @@
 # Run record: passthrough_top, seed 1
 
-This record comes from `make full-pnr SEED=1` on a clean export of commit
-5c5187d (build ID 5c5187d8), placed with the shell and route locks written from
-the unlocked build of commit 782470d (Run Log, section 24). It holds the mends
-of the transmit time base, the ring engine, the crossbar control and the core
-registers, and the four seeds are the release run of that logic (Run Log,
-section 26). Seed 1 is the run of record, and its placement is in
-passthrough_seed1.png.
+This record comes from `make full-pnr SEED=1` on a clean
+export of commit 29eef2a (build ID 29eef2a8), placed with the shell and route
+locks written from the unlocked build of commit 782470d (Run Log, section 24),
+one of nine runs of the release run of that commit (Run Log, section 27).
+Seed 1 is the run of record, and its placement is in passthrough_seed1.png.
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1520195 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1520040 bytes).
 
 ## Tools and options
 
@@ -21,7 +19,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 1 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 1276 s |
+| place and route time | 1263 s |
 
 ## Timing
 
@@ -29,12 +27,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 102.34 | met |
+| `core_clk` | 100.00 | 102.24 | met |
 | `usb_clk` | 60.00 | 137.67 | met |
-| `shell.rxa_sclk` | 125.00 | 152.91 | met |
-| `shell.rxb_sclk` | 125.00 | 130.77 | met |
-| `shell.txa_sclk` | 125.00 | 167.42 | met |
-| `shell.txb_sclk` | 125.00 | 158.15 | met |
+| `shell.rxa_sclk` | 125.00 | 146.71 | met |
+| `shell.rxb_sclk` | 125.00 | 128.70 | met |
+| `shell.txa_sclk` | 125.00 | 170.07 | met |
+| `shell.txb_sclk` | 125.00 | 154.27 | met |
 
 ## Hold
 
@@ -47,9 +45,9 @@ Worst setup and hold margin (ns) of the capture flip-flops per direction and clo
 | Direction | Edge | Route | Setup | Hold |
 |---|---|---|---|---|
 | ab | fall | 0.826 | 2.22 | 4.61 |
-| ab | rise | 0.731 | 2.32 | 4.51 |
-| ba | fall | 1.217 | 1.83 | 5.00 |
-| ba | rise | 0.754 | 2.29 | 4.54 |
+| ab | rise | 0.768 | 2.28 | 4.55 |
+| ba | fall | 1.241 | 1.81 | 5.02 |
+| ba | rise | 0.734 | 2.31 | 4.52 |
 
 PLL advance, switch LUT to CLKI route, reference residual and phase sample distance to the nearest tx_sclk edge (ns).
 
@@ -65,7 +63,7 @@ Result of the crossing check against the Clock and Reset Plan, section 6.2, and 
 | Check | Result | Output |
 |---|---|---|
 | Clock-domain crossings | PASS | runs/passthrough_seed1_crossings.txt |
-| core_clk endpoints | 1 endpoints below slack 0.500 ns, worst slack 0.229 ns, so 102.34 MHz | runs/passthrough_seed1_core_paths.txt |
+| core_clk endpoints | 1 endpoints below slack 0.500 ns, worst slack 0.219 ns, so 102.24 MHz | runs/passthrough_seed1_core_paths.txt |
 
 ## Utilisation
 
@@ -80,27 +78,27 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Lane transmitter, gearbox | 16 | 5600 | 6996 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 2286 | 32 | 32 | `capture_unit` x2 |
 | Statistics and impairment scheduler | 1 | 4000 | 3409 | 8 | 5 | `stats_counters` `stats_engine` x2 `stats_sched` |
-| Host bridge and registers | 1 | 1800 | 3163 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3144 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 0 | - | 0 | none in this image |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 50 | - | 0 | `core_passthrough` `passthrough_top` `reset_copy` x10 `shell` |
-| total |  | 46000 | 53965 | 124 | 113 |  |
+| total |  | 46000 | 53946 | 124 | 113 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 37362 | 34153 | 110 |
+| core | 37343 | 34150 | 110 |
 | shell | 16603 | 13694 | 3 |
-| total | 53965 | 47847 | 113 |
+| total | 53946 | 47844 | 113 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `passthrough_top` | 1 | 53965 | 113 | 53965 | 113 |
-| `core_passthrough` | 1 | 37362 | 110 | 37362 | 110 |
+| `passthrough_top` | 1 | 53946 | 113 | 53946 | 113 |
+| `core_passthrough` | 1 | 37343 | 110 | 37343 | 110 |
 | `core_direction` | 2 | 14714 | 36 | 29428 | 72 |
 | `ring_engine` | 2 | 9139 | 36 | 18278 | 72 |
 | `shell` | 1 | 16603 | 3 | 16603 | 3 |
@@ -114,7 +112,7 @@ Modules, each with its count and its figures per instance and in all, with the m
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
 | `stats_counters` | 1 | 2381 | 2 | 2381 | 2 |
 | `capture_unit` | 2 | 1143 | 16 | 2286 | 32 |
-| `core_regs` | 1 | 2196 | 1 | 2196 | 1 |
+| `core_regs` | 1 | 2177 | 1 | 2177 | 1 |
 | `xbar_ctrl` | 2 | 976 | 0 | 1952 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
 | `ring_control` | 16 | 89 | 0 | 1424 | 0 |
@@ -147,9 +145,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 57063 | 83640 |
+| TRELLIS_COMB | 57044 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47847 | 83640 |
+| TRELLIS_FF | 47844 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 884 | 10455 |
 

@@ -1,15 +1,13 @@
 # Run record: passthrough_top, seed 4
 
-This record comes from `make full-pnr SEED=4` on a clean export of commit
-5c5187d (build ID 5c5187d8), placed with the shell and route locks written from
-the unlocked build of commit 782470d (Run Log, section 24). It holds the mends
-of the transmit time base, the ring engine, the crossbar control and the core
-registers, and the four seeds are the release run of that logic (Run Log,
-section 26).
+This record comes from `make full-pnr SEED=4` on a clean
+export of commit 29eef2a (build ID 29eef2a8), placed with the shell and route
+locks written from the unlocked build of commit 782470d (Run Log, section 24),
+one of nine runs of the release run of that commit (Run Log, section 27).
 
 ## Result
 
-Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1518313 bytes).
+Place and route finished, every clock met its constraint, nextpnr reported no hold violation, the time-base hop kept its margins, every clock-domain crossing was within its bound and the bitstream was packed (1522789 bytes).
 
 ## Tools and options
 
@@ -20,7 +18,7 @@ Place and route finished, every clock met its constraint, nextpnr reported no ho
 | ecppack | Project Trellis ecppack Version 1.4-12-ge821bcb |
 | seed | 4 |
 | nextpnr options | `--85k --package CABGA554 --speed 8 --json $netlist --lpf constraints/passthrough.lpf ${shell_lock:+--pre-place $shell_lock} ${shell_routes:+--pre-route $shell_routes} --seed $seed --placer static --threads 2 --report $out/report.json --detailed-timing-report --post-route flow/timebase_delays.py --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/image.config --log $out/pnr.log --quiet` |
-| place and route time | 1168 s |
+| place and route time | 1794 s |
 
 ## Timing
 
@@ -28,12 +26,12 @@ Achieved frequency of every timed clock against its constraint (MHz).
 
 | Clock | Constraint | Achieved | Status |
 |---|---|---|---|
-| `core_clk` | 100.00 | 119.02 | met |
+| `core_clk` | 100.00 | 116.35 | met |
 | `usb_clk` | 60.00 | 137.67 | met |
-| `shell.rxa_sclk` | 125.00 | 149.41 | met |
-| `shell.rxb_sclk` | 125.00 | 127.29 | met |
-| `shell.txa_sclk` | 125.00 | 171.35 | met |
-| `shell.txb_sclk` | 125.00 | 155.57 | met |
+| `shell.rxa_sclk` | 125.00 | 153.19 | met |
+| `shell.rxb_sclk` | 125.00 | 128.72 | met |
+| `shell.txa_sclk` | 125.00 | 173.19 | met |
+| `shell.txb_sclk` | 125.00 | 156.01 | met |
 
 ## Hold
 
@@ -64,7 +62,7 @@ Result of the crossing check against the Clock and Reset Plan, section 6.2, and 
 | Check | Result | Output |
 |---|---|---|
 | Clock-domain crossings | PASS | runs/passthrough_seed4_crossings.txt |
-| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.598 ns, so 119.02 MHz | runs/passthrough_seed4_core_paths.txt |
+| core_clk endpoints | 0 endpoints below slack 0.500 ns, worst slack 1.405 ns, so 116.35 MHz | runs/passthrough_seed4_core_paths.txt |
 
 ## Utilisation
 
@@ -79,27 +77,27 @@ Synthesis figures of each customer unit beside the customer's estimate (LUT4 pos
 | Lane transmitter, gearbox | 16 | 5600 | 6996 | 0 | 0 | `idle_gen` x2 `lane_tx` x16 `timebase_link` x2 `tx_direction` x2 `tx_timebase` x2 `tx_word_fifo` x16 |
 | Triggered block capture | 2 | 2000 | 2286 | 32 | 32 | `capture_unit` x2 |
 | Statistics and impairment scheduler | 1 | 4000 | 3409 | 8 | 5 | `stats_counters` `stats_engine` x2 `stats_sched` |
-| Host bridge and registers | 1 | 1800 | 3163 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
+| Host bridge and registers | 1 | 1800 | 3144 | 4 | 4 | `core_regs` `host_async_fifo` x2 `host_bridge` `host_command` `host_usb_port` `shell_regs` |
 | Clock and loss supervisor | 1 | 600 | 765 | 0 | 0 | `shell_clocking` `supervisor` |
 | Other, block generator and skew checker | - | - | 0 | - | 0 | none in this image |
 | Other, clock-domain synchronizers | - | - | 0 | - | 0 | `cdc_reset_sync` x16 `cdc_sync_bit` x11 |
 | Other, image tops and core glue | - | - | 50 | - | 0 | `core_passthrough` `passthrough_top` `reset_copy` x10 `shell` |
-| total |  | 46000 | 53965 | 124 | 113 |  |
+| total |  | 46000 | 53946 | 124 | 113 |  |
 
 Synthesis figures of the shell and the core (LUT4 positions, flip-flops, EBR).
 
 | Part | LUT4 | FF | EBR |
 |---|---|---|---|
-| core | 37362 | 34153 | 110 |
+| core | 37343 | 34150 | 110 |
 | shell | 16603 | 13694 | 3 |
-| total | 53965 | 47847 | 113 |
+| total | 53946 | 47844 | 113 |
 
 Modules, each with its count and its figures per instance and in all, with the modules below it.
 
 | Module | Count | LUT4 each | EBR each | LUT4 all | EBR all |
 |---|---|---|---|---|---|
-| `passthrough_top` | 1 | 53965 | 113 | 53965 | 113 |
-| `core_passthrough` | 1 | 37362 | 110 | 37362 | 110 |
+| `passthrough_top` | 1 | 53946 | 113 | 53946 | 113 |
+| `core_passthrough` | 1 | 37343 | 110 | 37343 | 110 |
 | `core_direction` | 2 | 14714 | 36 | 29428 | 72 |
 | `ring_engine` | 2 | 9139 | 36 | 18278 | 72 |
 | `shell` | 1 | 16603 | 3 | 16603 | 3 |
@@ -113,7 +111,7 @@ Modules, each with its count and its figures per instance and in all, with the m
 | `tx_word_fifo` | 16 | 164 | 0 | 2624 | 0 |
 | `stats_counters` | 1 | 2381 | 2 | 2381 | 2 |
 | `capture_unit` | 2 | 1143 | 16 | 2286 | 32 |
-| `core_regs` | 1 | 2196 | 1 | 2196 | 1 |
+| `core_regs` | 1 | 2177 | 1 | 2177 | 1 |
 | `xbar_ctrl` | 2 | 976 | 0 | 1952 | 0 |
 | `ring_shifter` | 2 | 760 | 0 | 1520 | 0 |
 | `ring_control` | 16 | 89 | 0 | 1424 | 0 |
@@ -146,9 +144,9 @@ Device resources used after placement.
 | ECLKSYNCB | 6 | 10 |
 | EHXPLLL | 3 | 4 |
 | IOLOGIC | 34 | 224 |
-| TRELLIS_COMB | 57063 | 83640 |
+| TRELLIS_COMB | 57044 | 83640 |
 | TRELLIS_ECLKBUF | 4 | 8 |
-| TRELLIS_FF | 47847 | 83640 |
+| TRELLIS_FF | 47844 | 83640 |
 | TRELLIS_IO | 52 | 365 |
 | TRELLIS_RAMW | 884 | 10455 |
 

@@ -601,3 +601,102 @@ make tb-netlist on the same commit failed as before: the strict RAM model
 stopped each of the 23 tb-smoke scenarios at 2.0 to 2.2 us, on a same-row read
 and write of the host command buffer (K-59). The run with the model that
 inverts a colliding read was not repeated on this commit.
+
+## 27 Release run of commit 29eef2a
+
+A host CHANGE_CTRL arm that met a scheduled arm was answered 17 cycles after
+its request at core_regs, 18 at the core ports, against the 16 of the
+Interface Specification, section 3.4. The sequencer ran one access at a time
+and let a scheduled write that had arrived go ahead of a host request that had
+not started, also in the cycle of the request, so the host arm waited for the
+whole scheduled arm. Three changes close it (commits a061e77 and 29eef2a):
+
+* A host request starts ahead of a scheduled write that arrives in the same
+  cycle. A scheduled write that arrived earlier still goes first.
+* A scheduled arm frees the sequencer in S_ARM, since it answers no host, so
+  the next access starts a cycle earlier.
+* Host accesses from 0x3000 to 0x4FFF go to the aux units outside the
+  sequencer. Before, an aux access waited behind a scheduled arm too, and
+  with an aux unit that answers after 8 cycles, the limit of the Interface
+  Specification, section 5.4, the sweep below measured 20 cycles at the core
+  ports.
+
+The drop rule of the Specification, section 13.3.3, is unchanged. The wait
+of a scheduled write behind a host access is now stated there as built (the
+core registers answer the host access first), and host accesses of the aux
+units neither wait for a scheduled write nor hold one.
+
+The meeting sweep of tb_core_regs sends every host access kind against
+scheduled step, ramp and map arms and plain writes at leads -12 to +12, 1,101
+runs with an aux unit model that answers after 8 cycles or never. The sweep
+of commit 575225c was run on core_regs of commit a486335 and on that of commit
+29eef2a. The longest host
+answers, in cycles at the core ports against the bound of 16:
+
+| Host access | Before | After |
+|---|---|---|
+| Step or ramp arm | 18 | 16 |
+| Map arm | 14 | 12 |
+| Read or write | 13 | 11 |
+| Aux unit (12 alone) | 20 | 12 |
+| Errors | 180 | 0 |
+
+The mutants sched-first, arm-holds, aux-waits and aux-holds of make
+core-mutants each bring one part of the old behaviour back, and the sweep
+catches all four. tb_sched_clash read 76 drops in 1,040 host writes against
+its bound of 117.
+
+The export of commit 29eef2a (build ID 29eef2a8) was placed and routed with the
+shell and route locks of section 24 on passthrough seeds 1 to 4, the generator
+image on seeds 1 to 4 and the fallback image on seed 1, nine runs side by
+side. The generator seeds 2 to 4 ran in their own exports of the same commit,
+with the synthesis of the first copied in.
+
+| Image, seed | core_clk | rxa/rxb_sclk | txa/txb_sclk | usb_clk | Time | Result |
+|---|---|---|---|---|---|---|
+| passthrough 1 | 102.24 | 146.71/128.70 | 170.07/154.27 | 137.67 | 1,263 s | pass |
+| passthrough 2 | 118.76 | 152.91/127.45 | 174.40/149.21 | 132.01 | 1,653 s | pass |
+| passthrough 3 | 116.25 | 148.54/129.15 | 168.12/158.35 | 137.67 | 1,563 s | pass |
+| passthrough 4 | 116.35 | 153.19/128.72 | 173.19/156.01 | 137.67 | 1,794 s | pass |
+| generator 1 | 100.54 | 146.61/131.23 | 168.83/158.43 | 135.74 | 1,349 s | pass |
+| generator 2 | 116.44 | 152.91/129.89 | 169.61/161.29 | 138.70 | 1,240 s | pass |
+| generator 3 | 100.68 | 143.82/127.50 | 168.83/158.15 | 137.38 | 1,257 s | pass |
+| generator 4 | 111.21 | 150.11/130.48 | 164.83/153.78 | 138.06 | 1,253 s | pass |
+| fallback 1 | 119.60 | 152.28/131.20 | 160.69/156.67 | 137.67 | 149 s | pass |
+
+Every run met every clock, passed the time-base check in both directions and
+the crossing check, and packed its bitstream. Two generator seeds keep little
+core_clk margin. On seed 1 (0.054 ns) 80 endpoints lie below 0.5 ns, all but
+two in gap_ahead of the ring lane controls of direction BA, and on seed 3
+(0.068 ns) one endpoint, the reset copy of the core registers into the
+synchronous reset of xbar_clear:
+
+    sdf-paths: clock core_clk, 35650 start points, 79384 endpoints, period 10.000 ns
+    worst slack 0.054 ns, so 100.54 MHz
+        0.054  core.g_direction[1].direction.ring.g_lane[0].control.gap_ahead_TRELLIS_FF_Q_19/DI
+    worst slack 0.068 ns, so 100.68 MHz
+        0.068  core.registers.xbar_clear_TRELLIS_FF_Q_2/LSR
+
+Neither path changed with this commit. The same logic reached 109.34 and
+112.75 MHz on those seeds of commit 5c5187d, so the margin moved with the
+placement. The least margin of all clocks is rxb_sclk, 127.45 MHz on
+passthrough seed 2, the shell receiver path of K-53. The passthrough image
+synthesizes to 53,946 LUT4 positions, 47,844 flip-flops and 113 EBR and packs
+to 57,044 TRELLIS_COMB (68 %).
+
+`make flash SEED=1` built the multiboot flash from the bitstreams of
+passthrough seed 1, fallback seed 1 and generator seed 1 after their checks,
+and its layout check passed on three images. shell_compare put all 31,739
+shell and carry feed cells on the same BEL in passthrough seed 1, the fallback
+image and each of the four generator seeds, and check_shell_routes found the
+locked reference switch routes in passthrough seed 1, the fallback image and
+all four generator seeds. Hold was not checked by the tool (K-14).
+
+The simulations ran on the RTL of commit 29eef2a: make tb-full passed 35
+passthrough scenarios and the fallback scenario, make fourstate passed on all three images
+with its planted faults caught, and make tb-coverage passed all 46 scenarios
+with 97.1 % of RTL lines (runs/coverage.md). core_regs alone reached 134.95,
+148.21 and 152.42 MHz on seeds 1 to 3 (runs/core-units-ooc.md, section 5).
+make tb-netlist on the same commit failed as before: the strict RAM model
+stopped each of the 23 tb-smoke scenarios at 2.0 to 2.8 us on a same-row read
+and write of the host command buffer (K-59).
