@@ -98,22 +98,23 @@ section 26) and name their run record. Commits after 5c5187d change only records
 | Item | Evidence |
 |---|---|
 | Bit-exact reference model of the passthrough and generator images | `make model-test`: 80 unit tests and four hand-worked cases in tests/cases/ |
-| Top-level testbench compares every output bit with the model | `make tb-smoke`: 23 scenarios of the passthrough image and one of the fallback image; `make tb-full` adds 12 long ones (35 and 1 passed on the RTL of commit 5c5187d); `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
+| Top-level testbench compares every output bit with the model | `make tb-smoke`: 23 scenarios of the passthrough image and one of the fallback image; `make tb-full` adds 12 long ones (35 and 1 passed on the RTL of commit 29eef2a); `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases, and after each of 100 transmit restarts with restarts in the other CLKDIVF phase whose first strobe meets the phase search (tb_tx_restart); 60,792 after a relock at D = 60,000; every bit of the first block after relocks at new phases at LAT0 + D for D = 0, 1,234 and 60,000 (tb_relock_fill, tb_relock_fill_step, tb_relock_fill_dmax, tb_lane_outage); LATENCY reads 792 |
 | BIP-8 recomputed so that only intended errors appear | Every output marker compared with the model, including a switch whose second read follows its first read at once (tb_switch_bip, core case switch_bip7) |
-| Maps and scheduled writes as the Specification states | A map pending while a lane completes its switch leaves no give-up (tb_xbar_pending_switch, tb_xbar_pending_same, core cases map_pending and map_pending_mapped); a host write drops a scheduled write only when it is applied in the cycle of the arrival (tb_core_regs sweep, tb_sched_clash: 78 drops in 1,040 open-loop host writes against a bound of 117) |
-| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 57,063 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,965 LUT4 positions and 113 EBR in synthesis (runs/passthrough_seed1.md) |
-| Setup of every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record, passthrough seed 1 with the shell and route locks and the flow's own bitstream: core_clk 102.34, rxa/rxb_sclk 152.91/130.77, txa/txb_sclk 167.42/158.15, usb_clk 137.67 MHz (runs/passthrough_seed1.md). Seeds 2 to 4 also met every clock, core_clk 104.03, 107.84 and 119.02 MHz (runs/passthrough_seed2.md to seed4.md). Generator seeds 1 to 4 met every clock, core_clk 109.34, 113.73, 112.75 and 116.16 MHz, and the fallback image 121.11 MHz (runs/generator_seed1.md to seed4.md, runs/fallback_seed1.md). Least margin: rxb_sclk, 127.28 MHz on generator seed 2, a receiver path of the shell. Hold is not checked by the tool (see Open) |
-| Core units alone at 133 MHz | Ring engine 135.10 to 146.52 MHz, core_regs 150.11 to 153.80, crossbar control 158.93 to 167.50 on seeds 1 to 3 at commit 5c5187d; capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 43 of 48 cycles with eight second reads in one tick |
+| Maps and scheduled writes as the Specification states | A map pending while a lane completes its switch leaves no give-up (tb_xbar_pending_switch, tb_xbar_pending_same, core cases map_pending and map_pending_mapped); a host write drops a scheduled write only when it is applied in the cycle of the arrival (tb_core_regs sweep, tb_sched_clash: 76 drops in 1,040 open-loop host writes against a bound of 117) |
+| Register port answers within 16 cycles | Every host access kind (step, ramp and map arm, read, write, aux unit) against scheduled step, ramp and map arms and writes at leads -12 to +12: longest answer 16 cycles at the core ports, for a host arm behind a scheduled arm (tb_core_regs meeting sweep, which failed on the RTL before commit a061e77 with 17) |
+| At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 57,044 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,946 LUT4 positions and 113 EBR in synthesis (runs/passthrough_seed1.md) |
+| Setup of every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record, passthrough seed 1 with the shell and route locks and the flow's own bitstream: core_clk 102.24, rxa/rxb_sclk 146.71/128.70, txa/txb_sclk 170.07/154.27, usb_clk 137.67 MHz (runs/passthrough_seed1.md). Seeds 2 to 4 also met every clock, core_clk 118.76, 116.25 and 116.35 MHz (runs/passthrough_seed2.md to seed4.md). Generator seeds 1 to 4 met every clock, core_clk 100.54, 116.44, 100.68 and 111.21 MHz, and the fallback image 119.60 MHz (runs/generator_seed1.md to seed4.md, runs/fallback_seed1.md). Least margin: rxb_sclk, 127.45 MHz on passthrough seed 2, a receiver path of the shell; core_clk keeps 0.054 ns of slack on generator seed 1 (K-75). Hold is not checked by the tool (see Open) |
+| Core units alone at 133 MHz | core_regs 134.95 to 152.42 MHz on seeds 1 to 3 at commit 29eef2a; ring engine 135.10 to 146.52 MHz and crossbar control 158.93 to 167.50 at commit 5c5187d; capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 43 of 48 cycles with eight second reads in one tick |
 | Triggered block capture, statistics and scheduler, generator image | Unit tests and top-level scenarios against the model (capture window, readout and re-arm; scheduled step and map; counters; generator loopback with known skew and BIP errors, clock stop and resets) |
 | Step and map arms never both take effect | verif-arm-window sweeps the arm over every cycle around the map's arm and evaluation |
-| Time-base hop checked in every image | check_timebase passed on all nine runs of the release, both directions and both capture sets; the route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns, reference residual 0.04 to 0.21 ns; time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
+| Time-base hop checked in every image | check_timebase passed on all nine runs of the release of commit 29eef2a, both directions and both capture sets; the route lock (constraints/shell_routes.py) holds both switch routes at 0.613 ns, reference residual 0.04 to 0.21 ns; time-base link alone 319 to 333 MHz (runs/timebase-ooc.md) |
 | Bitstream packed when timing fails | The flow packs and marks the run failed (flow-selftest, every run record since) |
-| Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from the unlocked passthrough build of commit 782470d seed 1 (runs/run_log.md, section 24); all 31,739 shell and carry feed cells on the same BEL in passthrough seed 1, the fallback image and generator seeds 1 to 4 (scripts/shell_compare.py) |
+| Shell on identical sites in every image | constraints/shell_lock.py, written by scripts/shell_lock.py from the unlocked passthrough build of commit 782470d seed 1 (runs/run_log.md, section 24); all 31,739 shell and carry feed cells on the same BEL in passthrough seed 1, the fallback image and generator seeds 1 to 4 of commit 29eef2a (scripts/shell_compare.py) |
 | Every clock-domain crossing listed and bounded in the routed delays | scripts/check_crossings.py, run on every routed image: every register path between two clocks is covered by a row of the Clock and Reset Plan, section 6.2, and every bounded row is within its bound, on all nine runs of the release (runs/*_crossings.txt); each clock pair's worst path equals nextpnr's |
-| Line coverage of the top-level testbench at least 90 % | 97.2 % of RTL lines over 46 scenarios on commit 5c5187d (`make tb-coverage`, runs/coverage.md) |
-| No unknown output after reset in a four-state run | `make fourstate`, passed again on the RTL of commit 5c5187d: all three images in Icarus from power-up through their own PLL lock, no unknown pin or enable from reset end to 20 us after both directions run (runs/fourstate.md) |
-| Multiboot flash | `make flash SEED=1` built the flash from the checked bitstreams of passthrough seed 1, fallback seed 1 and generator seed 1 of commit 5c5187d with ecpmulti, and its layout check passed (runs/run_log.md, section 26); the check runs in CI on stand-in bitstreams (flash-check) |
+| Line coverage of the top-level testbench at least 90 % | 97.1 % of RTL lines over 46 scenarios on commit 29eef2a (`make tb-coverage`, runs/coverage.md) |
+| No unknown output after reset in a four-state run | `make fourstate`, passed again on the RTL of commit 29eef2a: all three images in Icarus from power-up through their own PLL lock, no unknown pin or enable from reset end to 20 us after both directions run (runs/fourstate.md) |
+| Multiboot flash | `make flash SEED=1` built the flash from the checked bitstreams of passthrough seed 1, fallback seed 1 and generator seed 1 of commit 29eef2a with ecpmulti, and its layout check passed (runs/run_log.md, section 27); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
 | CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 535 s on commit 178050f (one listed miss); 49 passed, 407 s on commit 5c5187d |
@@ -124,11 +125,11 @@ section 26) and name their run record. Commits after 5c5187d change only records
 
 | Item | State |
 |---|---|
-| LUT estimate of about 46,000 | 53,965 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
+| LUT estimate of about 46,000 | 53,946 LUT4 positions in synthesis of the passthrough image (Known Issues, K-1) |
 | Hold of every clock | Not checked by the tool: nextpnr 0.11.1 cannot report a hold violation when every register clock is a global net, as in these images (Known Issues, K-14). Only the time-base hop has a hold check of its own |
 | Timing budget of the lane inputs | Not closed: the IDDRX2F setup and hold are taken from the Trellis timing database, but no figure bounds the edge-clock insertion minus the data input delay (Interface Specification, section 2.1, Known Issues, K-61) |
 | Record stalls beyond the interface bound | Listed miss verif-deadline (K-11) |
-| Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it. On commit 5c5187d the strict RAM model stopped all 23 tb-smoke scenarios at that collision in the host command buffer (runs/run_log.md, section 26); with a model that inverts such reads, 14 of 15 scenarios passed on the RTL of commit 4c6aaa7 and tb_step_large returned one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
-| Release from a clean checkout in one `make full` | `make full` places the generator image on one seed; seeds 2 to 4 of the release ran in their own exports (runs/run_log.md, section 26) |
+| Smoke test on the synthesized netlist | `make tb-netlist` does not pass: inferred block RAMs read a row in the cycle the other port writes it. On commit 29eef2a the strict RAM model stopped all 23 tb-smoke scenarios at that collision in the host command buffer (runs/run_log.md, section 27); with a model that inverts such reads, 14 of 15 scenarios passed on the RTL of commit 4c6aaa7 and tb_step_large returned one wrong response byte (runs/netlist-smoke.md, Known Issues, K-59) |
+| Release from a clean checkout in one `make full` | `make full` places the generator image on one seed; seeds 2 to 4 of the release ran in their own exports (runs/run_log.md, section 27) |
 
 Every open item, weakness and unconfirmed assumption is in doc/known_issues.rst.
