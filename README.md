@@ -89,9 +89,9 @@ Icarus Verilog 13 and Python 3.11 (standard library only).
 
 ## Status
 
-Test figures below come from `.ci/run` on commits 5c5187d and 178050f (49 checks passed, 0 failed, one listed miss) unless a row
-names another run. Place-and-route figures come from the release run of commit 5c5187d (build ID 5c5187d8, runs/run_log.md,
-section 26) and name their run record. Commits after 5c5187d change only records and documents.
+Test figures below come from `.ci/run` on commit 733f8de (49 checks passed, 0 failed, one listed miss) unless a row
+names another run. Place-and-route figures come from the release run of commit 29eef2a (build ID 29eef2a8, runs/run_log.md,
+section 27) and name their run record. Commits after 29eef2a change only tests, records and documents.
 
 ### Met
 
@@ -102,7 +102,7 @@ section 26) and name their run record. Commits after 5c5187d change only records
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases, and after each of 100 transmit restarts with restarts in the other CLKDIVF phase whose first strobe meets the phase search (tb_tx_restart); 60,792 after a relock at D = 60,000; every bit of the first block after relocks at new phases at LAT0 + D for D = 0, 1,234 and 60,000 (tb_relock_fill, tb_relock_fill_step, tb_relock_fill_dmax, tb_lane_outage); LATENCY reads 792 |
 | BIP-8 recomputed so that only intended errors appear | Every output marker compared with the model, including a switch whose second read follows its first read at once (tb_switch_bip, core case switch_bip7) |
 | Maps and scheduled writes as the Specification states | A map pending while a lane completes its switch leaves no give-up (tb_xbar_pending_switch, tb_xbar_pending_same, core cases map_pending and map_pending_mapped); a host write drops a scheduled write only when it is applied in the cycle of the arrival (tb_core_regs sweep, tb_sched_clash: 76 drops in 1,040 open-loop host writes against a bound of 117) |
-| Register port answers within 16 cycles | Every host access kind (step, ramp and map arm, read, write, aux unit) against scheduled step, ramp and map arms and writes at leads -12 to +12: longest answer 16 cycles at the core ports, for a host arm behind a scheduled arm (tb_core_regs meeting sweep, which failed on the RTL before commit a061e77 with 17) |
+| Register port answers within 16 cycles | Every host access kind (step, ramp and map arm, read, write, aux unit) against scheduled step, ramp and map arms and writes at leads -12 to +12: longest answer 16 cycles at the core ports, for a host arm behind a scheduled arm (tb_core_regs meeting sweep; on core_regs of commit a486335 it measured 18, and 20 for an aux access, runs/run_log.md, section 27) |
 | At most 70 % of the logic cells (58,500 TRELLIS_COMB) with both capture units and the statistics unit | 57,044 TRELLIS_COMB of 83,640 (68 %) on the run of record, 53,946 LUT4 positions and 113 EBR in synthesis (runs/passthrough_seed1.md) |
 | Setup of every clock met with real I/O: core_clk 100, rx and tx sclk 125, usb_clk 60 MHz | Run of record, passthrough seed 1 with the shell and route locks and the flow's own bitstream: core_clk 102.24, rxa/rxb_sclk 146.71/128.70, txa/txb_sclk 170.07/154.27, usb_clk 137.67 MHz (runs/passthrough_seed1.md). Seeds 2 to 4 also met every clock, core_clk 118.76, 116.25 and 116.35 MHz (runs/passthrough_seed2.md to seed4.md). Generator seeds 1 to 4 met every clock, core_clk 100.54, 116.44, 100.68 and 111.21 MHz, and the fallback image 119.60 MHz (runs/generator_seed1.md to seed4.md, runs/fallback_seed1.md). Least margin: rxb_sclk, 127.45 MHz on passthrough seed 2, a receiver path of the shell; core_clk keeps 0.054 ns of slack on generator seed 1 (K-75). Hold is not checked by the tool (see Open) |
 | Core units alone at 133 MHz | core_regs 134.95 to 152.42 MHz on seeds 1 to 3 at commit 29eef2a; ring engine 135.10 to 146.52 MHz and crossbar control 158.93 to 167.50 at commit 5c5187d; capture 153.0 to 159.1, statistics 141.9 to 143.9, output marker engine 153.7 to 157.6 at commit ca09b38 (runs/core-units-ooc.md; marker_in is not timed alone); pipeline at most 43 of 48 cycles with eight second reads in one tick |
@@ -117,7 +117,7 @@ section 26) and name their run record. Commits after 5c5187d change only records
 | Multiboot flash | `make flash SEED=1` built the flash from the checked bitstreams of passthrough seed 1, fallback seed 1 and generator seed 1 of commit 29eef2a with ecpmulti, and its layout check passed (runs/run_log.md, section 27); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
-| CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 535 s on commit 178050f (one listed miss); 49 passed, 407 s on commit 5c5187d |
+| CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 845 s on commit 733f8de (one listed miss); core-mutants, which runs the meeting sweep of tb_core_regs once per mutant, takes 841 s of it |
 | Planted bugs caught | `make planted-bugs`: 16 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL |
 | Listed misses fail only in their stated way | scripts/run_checks.py counts a listed check as its known miss only when every stated log line appears and no other failure line does (self-test in flow-selftest) |
 
