@@ -156,9 +156,14 @@ def write_table(path, rows):
 
 
 def find_anchor(lines, anchor):
+    """Indexes of the lines that match the anchor's last line. An anchor of
+    several lines (a line that occurs more than once, with the lines before
+    it) matches only where all of them follow each other."""
     # column alignment may change around a line, so runs of blanks compare equal
-    wanted = " ".join(anchor.split())
-    return [index for index, line in enumerate(lines) if " ".join(line.split()) == wanted]
+    wanted = [" ".join(part.split()) for part in anchor.split("\n")]
+    flat = [" ".join(line.split()) for line in lines]
+    span = len(wanted)
+    return [index + span - 1 for index in range(len(flat) - span + 1) if flat[index:index + span] == wanted]
 
 
 def candidate_files(pattern):
