@@ -39,7 +39,8 @@ TB_SMOKE := \
     tb_tx_restart \
     tb_xbar_pending_switch \
     tb_xbar_pending_same \
-    tb_sched_clash
+    tb_sched_clash \
+    tb_ramp_status
 
 TB_SMOKE_FALLBACK := \
     tb_fallback_smoke

@@ -242,7 +242,7 @@ with its reset value, reads IMAGE_TYPE, LATENCY and BUILD_ID again at the end, a
 core space with 15,360 reads and 337 writes that must all answer status 2. It simulates
 3.7 ms and takes about 75 s.
 
-## 10 Restart, Pending Map and Scheduled-Write Scenarios
+## 10 Restart, Pending Map, Change Status and Scheduled-Write Scenarios
 
 The scenarios below each aim at one rule at a timing that the other scenarios do not reach. The
 run times are those of one scenario alone, harness and model together.
@@ -253,6 +253,7 @@ run times are those of one scenario alone, harness and model together.
 | `tb_xbar_pending_switch` | Specification, sections 6.1 and 6.2        | 8 s      |
 | `tb_xbar_pending_same`   | Specification, sections 6.1 and 6.2        | 9 s      |
 | `tb_sched_clash`         | Specification, section 13.3.3              | 41 s     |
+| `tb_ramp_status`         | Specification, section 8.3                 | 6 s      |
 
 `tb_tx_restart` resets both transmit domains 100 times in one write, 7,002 bits apart, so that
 each restart moves 90 bits (22.5 tx_sclk cycles) against the 256-bit period of the time-base
@@ -284,3 +285,16 @@ drop rate depends on that distance and says nothing about the rule. Host and tab
 same value, so the register and the output are the same whichever write is dropped, and the
 model predicts everything except SCHED_OVERRIDES and SCHED_STATUS bit 2.
 
+`tb_ramp_status` reads CHANGE_CTRL of all 16 output lanes at ten points, each clear of an arm, an
+abort and the words that hold a first or last change, so that the model predicts every read. The
+lanes of each direction follow one of three sequences:
+
+1. a step to D = 24, a ramp to 0, a ramp to 10 and a step to 5,
+2. a ramp to 4 that is aborted while it runs at D = 2, then ramps to 20 and 12 and a step to 60,
+3. a ramp to 8, a step to 40 and a ramp to 30.
+
+Every change is read while it waits for its marker, and every ramp also while it runs. The reads
+compare bits 0 to 4, so a ramp armed after a completed step or ramp, or after an abort, must read
+pending and not running until its first change word is built. Bit 4 reads 1 from the first
+completion of a lane on, and 0 after the abort on a lane that has completed nothing. The pin
+latency is checked at the final delays of 5, 60 and 30 bits.
