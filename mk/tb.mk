@@ -6,7 +6,7 @@ TB_OUT     := $(BUILD)/tb
 TB_JOBS    ?= 3
 TB_HARNESS := tests/tb/harness.cpp tests/tb/usb_fifo.h tests/tb/loopback.h tests/tb/probe.vlt
 TB_PYTHON  := tests/tb/stimulus.py tests/tb/compare.py tests/tb/run_case.py tests/tb/run_set.py tests/tb/lanes.py \
-              tests/tb/check_selftest.py tests/tb/idle_stream.py
+              tests/tb/check_selftest.py tests/tb/idle_stream.py tests/tb/make_ramp_status.py
 
 TB_VERILATOR := verilator --cc --exe --build --timing --pins-inout-enables --vpi --prefix Vdevice \
                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
@@ -111,6 +111,7 @@ tb-build: $(TB_OUT)/rtl/harness $(TB_OUT)/fallback/harness
 
 tb-smoke: $(TB_OUT)/rtl/harness $(TB_OUT)/fallback/harness $(TB_PYTHON)
 	@status=0; \
+	$(PYTHON) tests/tb/make_ramp_status.py --check || status=1; \
 	$(PYTHON) tests/tb/run_set.py --sim $(TB_OUT)/rtl/harness --out $(TB_OUT)/smoke --jobs $(TB_JOBS) \
 	    $(TB_SMOKE) || status=1; \
 	$(PYTHON) tests/tb/run_set.py --sim $(TB_OUT)/fallback/harness --out $(TB_OUT)/smoke --jobs $(TB_JOBS) \

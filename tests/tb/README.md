@@ -297,4 +297,5 @@ Every change is read while it waits for its marker, and every ramp also while it
 compare bits 0 to 4, so a ramp armed after a completed step or ramp, or after an abort, must read
 pending and not running until its first change word is built. Bit 4 reads 1 from the first
 completion of a lane on, and 0 after the abort on a lane that has completed nothing. The pin
-latency is checked at the final delays of 5, 60 and 30 bits.
+latency is checked at the final delays of 5, 60 and 30 bits. The scenario file is written by
+`tests/tb/make_ramp_status.py`, and tb-smoke fails when the committed file differs from its output.
