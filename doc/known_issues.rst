@@ -419,6 +419,13 @@ test, and are not fixed.
        Over the nine runs of the release core_clk spans 100.54 to 118.76
        MHz, so a change of the core can miss on some seeds without a change
        of these paths.
+   * - K-77
+     - The clear of CHANGE_CTRL bits 3 and 4 by a write of ones is tested at
+       the core_regs ports only (tb_core_regs). No top-level scenario writes
+       them, and tb_ramp_status, which reads CHANGE_CTRL of every lane around
+       steps, ramps and aborts, has no refused arm, so its bit 3 reads 0
+       throughout. Refusals are read at the pins in tb_period_change and
+       tb_stats_counters.
    * - K-58
      - The coverage harnesses of mk/coverage.mk repeat the Verilator options
        of the testbench builds, so a change of those options must be copied.

@@ -89,7 +89,7 @@ Icarus Verilog 13 and Python 3.11 (standard library only).
 
 ## Status
 
-Test figures below come from `.ci/run` on commit 733f8de (49 checks passed, 0 failed, one listed miss) unless a row
+Test figures below come from `.ci/run` on commit 67b8755 (49 checks passed, 0 failed, one listed miss) unless a row
 names another run. Place-and-route figures come from the release run of commit 29eef2a (build ID 29eef2a8, runs/run_log.md,
 section 27) and name their run record. Commits after 29eef2a change only tests, records and documents.
 
@@ -98,7 +98,7 @@ section 27) and name their run record. Commits after 29eef2a change only tests, 
 | Item | Evidence |
 |---|---|
 | Bit-exact reference model of the passthrough and generator images | `make model-test`: 80 unit tests and four hand-worked cases in tests/cases/ |
-| Top-level testbench compares every output bit with the model | `make tb-smoke`: 23 scenarios of the passthrough image and one of the fallback image; `make tb-full` adds 12 long ones (35 and 1 passed on the RTL of commit 29eef2a); `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
+| Top-level testbench compares every output bit with the model | `make tb-smoke`: 24 scenarios of the passthrough image and one of the fallback image, among them CHANGE_CTRL of all 16 lanes while steps and ramps wait, run and complete after earlier changes (tb_ramp_status); `make tb-full` adds 12 long ones (36 and 1 passed on commit 67b8755, whose RTL is that of commit 29eef2a); `verif-tb` 8 more (relock at D = 60,000, steps across relocks, all lanes in one word, ramps on all lanes, repeated maps, MARKER_PERIOD change, core reset in mid-traffic) |
 | Latency equal on all lanes, identical across resets and relocks | 792 bit times at the pins on all 16 lanes in every scenario, both TX divider phases, and after each of 100 transmit restarts with restarts in the other CLKDIVF phase whose first strobe meets the phase search (tb_tx_restart); 60,792 after a relock at D = 60,000; every bit of the first block after relocks at new phases at LAT0 + D for D = 0, 1,234 and 60,000 (tb_relock_fill, tb_relock_fill_step, tb_relock_fill_dmax, tb_lane_outage); LATENCY reads 792 |
 | BIP-8 recomputed so that only intended errors appear | Every output marker compared with the model, including a switch whose second read follows its first read at once (tb_switch_bip, core case switch_bip7) |
 | Maps and scheduled writes as the Specification states | A map pending while a lane completes its switch leaves no give-up (tb_xbar_pending_switch, tb_xbar_pending_same, core cases map_pending and map_pending_mapped); a host write drops a scheduled write only when it is applied in the cycle of the arrival (tb_core_regs sweep, tb_sched_clash: 76 drops in 1,040 open-loop host writes against a bound of 117) |
@@ -117,8 +117,8 @@ section 27) and name their run record. Commits after 29eef2a change only tests, 
 | Multiboot flash | `make flash SEED=1` built the flash from the checked bitstreams of passthrough seed 1, fallback seed 1 and generator seed 1 of commit 29eef2a with ecpmulti, and its layout check passed (runs/run_log.md, section 27); the check runs in CI on stand-in bitstreams (flash-check) |
 | Block RAM within 124 | 113 in the passthrough image, 76 in the generator image (fit check in `make synth`) |
 | Review findings covered | doc/design_review.rst: R-1 to R-22, R-23 to R-32 (shared ring), R-33 to R-45 (capture, statistics, generator, flash), with the test or run of each, proposed ones listed in the known issues |
-| CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 845 s on commit 733f8de (one listed miss); core-mutants, which runs the meeting sweep of tb_core_regs once per mutant, takes 841 s of it |
-| Planted bugs caught | `make planted-bugs`: 16 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL |
+| CI | `.ci/run` on a clean clone with an empty HOME: 49 passed, 0 failed, 691 s on commit 67b8755 (one listed miss); core-mutants, which runs the meeting sweep of tb_core_regs once per mutant, takes 688 s of it and planted-bugs 463 s |
+| Planted bugs caught | `make planted-bugs`: 17 rows of tests/planted_bugs.csv, one in the constraints and one in the flow options, with rows for the capture, statistics, generator, output engine and ring engine RTL; the ring control row is caught at the pins by tb_ramp_status (runs/run_log.md, section 28) |
 | Listed misses fail only in their stated way | scripts/run_checks.py counts a listed check as its known miss only when every stated log line appears and no other failure line does (self-test in flow-selftest) |
 
 ### Open

@@ -700,3 +700,34 @@ with 97.1 % of RTL lines (runs/coverage.md). core_regs alone reached 134.95,
 make tb-netlist on the same commit failed as before: the strict RAM model
 stopped each of the 23 tb-smoke scenarios at 2.0 to 2.8 us on a same-row read
 and write of the host command buffer (K-59).
+
+## 28 Change status of a ramp armed after an earlier change
+
+ring_control clears its ramp start flag at every arm. With that clear deleted
+(the reset clear kept), a ramp armed on a lane that has completed or aborted
+any step or ramp reads CHANGE_CTRL bit 2 (running) in place of bit 1 (pending)
+until its first change word is built. Every check of `make test` on commit
+936d72a passed on that fault, because no scenario read CHANGE_CTRL while a
+second change of a lane waited for its marker.
+
+tb_ramp_status (tests/tb/make_ramp_status.py) reads CHANGE_CTRL of all 16
+output lanes at ten points, 160 reads with bits 0 to 4 expected, around
+sequences of steps, ramps and one abort per lane group. The model predicted
+all 160 reads. The runs were as follows.
+
+| Run | RTL | Result |
+|---|---|---|
+| tb_ramp_status in tb-smoke | unchanged (last RTL commit 29eef2a) | pass, 7 s; tb-smoke 24 and 1 passed |
+| tb_ramp_status alone | clear at the arm deleted | fail, 56 failure lines: 28 reads against their expected bits, the same 28 against the model |
+| tb_ramp, tb_step_small, tb_sched_step | clear at the arm deleted | pass |
+| planted-bugs, rows 1, 2 and 17 | row 17 is the deleted clear | 3 caught; row 17 in 95 s with the check `tb-smoke TB_SMOKE=tb_ramp_status` |
+
+Two of the failure lines:
+
+    tb_ramp_status FAIL read 0x141c (command 180): 0x00000014, expected 0x00000012 under mask 0x0000001f
+    tb_ramp_status FAIL read 0x141c (event 179): 0x00000014, model predicts 0x00000012
+
+The failing reads are the pending reads of ramps armed after a step, after a
+completed ramp and after an abort. The pending reads of the first ramps after
+reset and of every step passed, as they must on this fault. The scenario sets
+no refusal and never writes bits 3 and 4 to clear them.
