@@ -91,7 +91,7 @@ Icarus Verilog 13 and Python 3.11 (standard library only).
 
 Test figures below come from `.ci/run` on commit 67b8755 (49 checks passed, 0 failed, one listed miss) unless a row
 names another run. Place-and-route figures come from the release run of commit 29eef2a (build ID 29eef2a8, runs/run_log.md,
-section 27) and name their run record. Commits after 29eef2a change only tests, records and documents.
+section 27) and name their run record. Commits after 29eef2a change only tests, test scripts, records and documents.
 
 ### Met
 
